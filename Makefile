@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad check-logs \
+.PHONY: all synth floorplan pdn place scan cts groute route final gds handoff check-floorplan check-floorplan-bad check-logs \
   bench early signoff ci clean FORCE
 all: place
 
@@ -69,6 +69,72 @@ $(OUT)/placed.inputs: $(OUT)/pdn.odb flow/stages/setup.tcl flow/stages/place.tcl
 
 $(OUT)/placed.odb: $(OUT)/placed.inputs
 	$(OPENROAD) -log $(OUT)/logs/place.log flow/stages/place.tcl
+
+# Scan chains, clock trees, routing, fill and GDS
+scan: $(OUT)/scanned.odb
+cts: $(OUT)/cts.odb
+groute: $(OUT)/groute.odb
+route: $(OUT)/routed.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+
+$(OUT)/scanned.inputs: $(OUT)/placed.odb flow/stages/setup.tcl flow/stages/scan.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(OUT)/scanned.odb: $(OUT)/scanned.inputs
+	$(OPENROAD) -log $(OUT)/logs/scan.log flow/stages/scan.tcl
+
+$(OUT)/cts.inputs: $(OUT)/scanned.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/cts.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(OUT)/cts.odb: $(OUT)/cts.inputs
+	$(OPENROAD) -log $(OUT)/logs/cts.log flow/stages/cts.tcl
+
+$(OUT)/groute.inputs: $(OUT)/cts.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/groute.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(OUT)/groute.odb: $(OUT)/groute.inputs
+	$(OPENROAD) -log $(OUT)/logs/groute.log flow/stages/groute.tcl
+
+$(OUT)/routed.inputs: $(OUT)/groute.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/route.tcl FORCE
+	$(stamp)
+
+$(OUT)/routed.odb: $(OUT)/routed.inputs
+	$(OPENROAD) -log $(OUT)/logs/route.log flow/stages/route.tcl
+
+$(OUT)/final.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
+	$(stamp)
+
+$(OUT)/final.odb: $(OUT)/final.inputs
+	$(OPENROAD) -log $(OUT)/logs/final.log flow/stages/final.tcl
+
+# KLayout streams the GDS from the final DEF with the kit's cell layouts.
+# The technology file is generated next to the DEF, because its LEF paths
+# count from the DEF's folder. The macros have no layout in the kit and
+# stay empty cells, as GDS_ALLOW_EMPTY allows.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(OUT)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(OUT)/klayout_tech.lef $(CELL_LEFS) --reference-dir $(OUT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=jxl_bsd -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || (tail -20 $(OUT)/logs/gds.log; exit 1)
+	@grep -q "ERROR\|Error" $(OUT)/logs/gds.log && (grep "ERROR\|Error" $(OUT)/logs/gds.log; rm -f $@; exit 1) || true
+
+# Hand-off views for the encoder top, one timing view a corner
+HANDOFF = build/handoff
+handoff: $(OUT)/final.gds
+	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(OUT)/logs/handoff.log flow/stages/handoff.tcl
+	for corner in SS TT FF; do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(OUT)/logs/timing_model_$$corner.log \
+	    flow/stages/timing_model.tcl || exit 1; \
+	done
+	rm -f $(HANDOFF)/timing_model_*.sdc
+	ls -l $(HANDOFF)
 
 # Own checks of the floorplan and of the flow's logs
 check-floorplan: $(OUT)/placed.odb

@@ -45,8 +45,8 @@ prdata              out   32     read data
 pready              out   1      transfer done
 pslverr             out   1      transfer error
 scan_en             in    1      scan shift enable
-scan_in             in    8      scan chain inputs
-scan_out            out   8      scan chain outputs
+scan_in             in    9      scan chain inputs
+scan_out            out   9      scan chain outputs
 ==================  ====  =====  ============================================
 
 Every output is driven from a flop. A beat moves on a stream when valid and

@@ -296,9 +296,15 @@ Scan
 ----
 
 In ``shift`` mode ``scan_en`` is 1 and clk and pclk both run at 10 ns.
-Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by
-location after placement. Chain 7 holds the pclk domain. No chain mixes
-clocks or holds more than 1,200 flops. Clock gates are ICG cells whose test
+Nine chains (``scan_in[8:0]`` to ``scan_out[8:0]``) are stitched by
+location after placement. Chains 0 to 7 split the clk flops into eight
+stripes of equal count from west to east, and chain 8 holds the pclk
+domain. No chain mixes clocks or holds more than 1,200 flops. The block
+has 8,826 flops, 8,758 of them on clk (run record "Scan chains"), which
+seven chains of 1,200 cannot hold, so the plan's eight chains became nine.
+Each chain starts and ends at the south edge. A synchronizer's first stage
+always stands right before its second stage in its chain. ASAP7's scan
+flop has only an inverted output, so each link of a chain inverts. Clock gates are ICG cells whose test
 enable is ``scan_en``. The RTL declares the scan ports and ties
 ``scan_out`` low until the chains are stitched.
 

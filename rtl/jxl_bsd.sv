@@ -42,9 +42,9 @@ module jxl_bsd
 
   input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]          scan_in,
+  input  logic [8:0]          scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]          scan_out
+  output logic [8:0]          scan_out
 );
 
   // Resets

@@ -64,8 +64,8 @@ module jxl_bsd_tb;
   wire pready;
   wire pslverr;
   logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  wire [7:0] scan_out;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
 
   jxl_bsd dut (
     .clk(clk),

@@ -31,19 +31,19 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Core-domain ports and chains 0 to 6 on clk
+# Core-domain ports and chains 0 to 7 on clk
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {coef_tvalid coef_tdata[*] coef_tuser[*] coef_tlast qf_tvalid qf_tdata[*] qf_tlast wc_tready dec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {coef_tready qf_tready wc_tvalid wc_tdata[*] wc_tlast dec_tvalid dec_tdata[*] dec_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_inputs [get_ports {coef_tvalid coef_tdata[*] coef_tuser[*] coef_tlast qf_tvalid qf_tdata[*] qf_tlast wc_tready dec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {coef_tready qf_tready wc_tvalid wc_tdata[*] wc_tlast dec_tvalid dec_tdata[*] dec_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 4500 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# APB ports and chain 7 on pclk
+# APB ports and chain 8 on pclk
 set apb_clock [at_mean_arrival pclk]
-set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] scan_in[7]}]
-set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[7]}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] scan_in[8]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[8]}]
 set_input_delay {*}$apb_clock -max 4500 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs

@@ -153,13 +153,15 @@ step [format "floorplan: register file, %d flops and gates of %.0f um2, in a %.1
   [llength $regfile] $regfile_area $region_side [expr {100.0 * $region_area / $core_area}] $region_x $region_y]
 
 # Pins: streams in on the west, streams out on the east, APB, clocks, resets
-# and scan on the south. West pins stay below the macro row and east pins
+# and scan on the south, with clk at the centre of the south edge. West pins stay below the macro row and east pins
 # below the keep-out.
 set west_top [expr {$band_top - 2.0}]
 set east_top [expr {$die_side - 22.0}]
 set_io_pin_constraint -region left:0-$west_top -pin_names [get_ports {coef_* qf_*}]
 set_io_pin_constraint -region right:0-$east_top -pin_names [get_ports {wc_* dec_*}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {p* clk rst_n scan_*}]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {p* rst_n scan_*}]
+# The clk tree is built from the centre of the south edge
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_side / 2.0}] 0] -pin_size {0.024 0.084}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
 
 set_routing_layers -signal M2-M7 -clock M4-M7

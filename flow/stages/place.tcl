@@ -100,28 +100,6 @@ dict for {key flops} $bins {
 global_connect
 step "place: $ties scan tie cells"
 
-# Put the new cells that lie inside the register-file fence, repair buffers
-# and tie cells, into its group before each legalization. Left out, they
-# count as strangers in the fence and the detailed placer can fail to move
-# them out (DPL-0036). Cells outside stay out, so nothing is dragged in.
-proc join_regfile_group {} {
-  set block [ord::get_db_block]
-  set group [$block findGroup regfile]
-  set fence [lindex [[$block findRegion regfile] getBoundaries] 0]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
-      $group addInst $inst
-      incr joined
-    }
-  }
-  step "place: $joined new cells inside the register-file fence joined it"
-}
-
 # Free the scan enable, which the functional SDC holds at 0, so that its
 # tree gets buffered and shift paths get repaired along with the rest. It
 # stays held during global placement, which then weighs functional paths

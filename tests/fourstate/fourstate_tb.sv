@@ -19,7 +19,7 @@ module fourstate_tb;
   wire [31:0] prdata;
   wire pready;
   wire pslverr;
-  wire [7:0] scan_out;
+  wire [8:0] scan_out;
   bit inject = 1'b0;
   int bad = 0;
   int checks = 0;
@@ -59,7 +59,7 @@ module fourstate_tb;
     .pready(pready),
     .pslverr(pslverr),
     .scan_en(1'b0),
-    .scan_in(8'h0),
+    .scan_in(9'h0),
     .scan_out(scan_out)
   );
 
@@ -73,7 +73,7 @@ module fourstate_tb;
   // Report every unknown control output once per signal
   bit [8:0] reported = '0;
 
-  task automatic check(input int index, input string name, input logic [7:0] value, input int width);
+  task automatic check(input int index, input string name, input logic [8:0] value, input int width);
     checks++;
     if (^value === 1'bx) begin
       bad++;
@@ -89,21 +89,21 @@ module fourstate_tb;
 
   always @(posedge clk) begin
     if (checking) begin
-      check(0, "coef_tready", {7'h0, coef_tready}, 1);
-      check(1, "qf_tready", {7'h0, qf_tready}, 1);
-      check(2, "wc_tvalid", {7'h0, wc_tvalid}, 1);
-      check(4, "dec_tvalid", {7'h0, dec_tvalid}, 1);
+      check(0, "coef_tready", {8'h0, coef_tready}, 1);
+      check(1, "qf_tready", {8'h0, qf_tready}, 1);
+      check(2, "wc_tvalid", {8'h0, wc_tvalid}, 1);
+      check(4, "dec_tvalid", {8'h0, dec_tvalid}, 1);
 
-      check(3, "wc_tlast", {7'h0, wc_tlast}, 1);
-      check(5, "dec_tlast", {7'h0, dec_tlast}, 1);
-      check(8, "scan_out", scan_out, 8);
+      check(3, "wc_tlast", {8'h0, wc_tlast}, 1);
+      check(5, "dec_tlast", {8'h0, dec_tlast}, 1);
+      check(8, "scan_out", scan_out, 9);
     end
   end
 
   always @(posedge pclk) begin
     if (checking) begin
-      check(6, "pready", {7'h0, pready}, 1);
-      check(7, "pslverr", {7'h0, pslverr}, 1);
+      check(6, "pready", {8'h0, pready}, 1);
+      check(7, "pslverr", {8'h0, pslverr}, 1);
     end
   end
 

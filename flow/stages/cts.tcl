@@ -1,0 +1,97 @@
+# jxl_bsd clock trees
+#
+# The clk tree grows from the clk pin at the centre of the south edge; the
+# pclk tree stays local to the APB bridge by the south edge. The tree
+# builder would put the six macros on a macro tree of their own, clocked
+# well before the flops around them, so their clock pins are taken off
+# before the tree is built and each is hung afterwards on the leaf net of
+# the nearest free-running flop. The SDC is then read again with the tree
+# built, so that the port budgets follow the tree's mean arrival, and setup
+# and hold are repaired at the slow and fast corners together.
+
+source flow/stages/timing.tcl
+read_db $out/scanned.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints
+
+# Take the macros' clock pins off the clock net
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+    error "cts: [$inst getName] clk pin is not on the clk net"
+  }
+  $pin disconnect
+  lappend macros $inst
+}
+step "cts: [llength $macros] macro clock pins taken off the tree"
+
+# Clock wires on M5 and above, estimated with M5's resistance. Leaf
+# clusters stay small so that the clock-pin slew stays low at every corner.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# Hang each macro on the leaf net of the nearest flop that sits directly on
+# a clk tree buffer (not behind a clock gate)
+foreach macro $macros {
+  set pin [$macro findITerm clk]
+  set pin_box [$pin getBBox]
+  set mx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set my [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [$driver getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net found for [$macro getName]"
+  }
+  $pin connect $best
+  step [format "cts: %s on leaf net %s, %.1f um from its nearest flop" [$macro getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Constraints again with the tree built: the port budgets now count from
+# the tree's mean arrival at the registers
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage cts_before_repair
+
+step "cts: repairing setup and hold"
+repair_design
+repair_both
+join_regfile_group
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_stage cts
+report_clock_min_period
+
+write_db $out/cts.odb
+step "cts: wrote $out/cts.odb"

@@ -1,0 +1,46 @@
+# jxl_bsd detailed routing
+
+source flow/stages/timing.tcl
+read_db $out/groute.odb
+set block [ord::get_db_block]
+read_constraints
+set reports $out/reports
+
+set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
+
+# Route signals on M2 to M7 along the guides
+step "route: detailed routing"
+detailed_route {*}$route_args
+
+# Repair antennas with diodes, up to three rounds
+set round 0
+while {[check_antennas -report_file $reports/route_antennas_$round.rpt] && $round < 3} {
+  incr round
+  step "route: antenna round $round"
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Stop on any violation or unrouted net
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $out/route_failed.odb
+  error "route: $violations routing violations left, see $reports/route_drc.rpt"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  write_db $out/route_failed.odb
+  error "route: $unrouted nets left unrouted"
+}
+global_connect
+write_db $out/routed.odb
+step "route: wrote $out/routed.odb"

@@ -1,0 +1,54 @@
+# Timing set-up shared by the stages after the clock tree: both repair
+# corners loaded, the functional SDC read with the tree built, clocks
+# propagated, and the scan enable freed so that shift paths get hold repair.
+
+set ::env(FLOW_CORNERS) "slow fast"
+source flow/stages/setup.tcl
+
+proc read_constraints {} {
+  global platform
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/jxl_bsd_func.sdc
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+  # Flow-only fanout limit, as at placement
+  set_max_fanout 24 [current_design]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Setup at the slow corner and hold at the fast one, with margins that
+# cover the gap to extracted parasitics.
+set setup_margin 10
+set hold_margin 15
+
+proc repair_both {} {
+  global setup_margin hold_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+}
+
+# Slack of each corner and mode, with the scan enable held as in sign-off
+proc report_stage {stage} {
+  global out
+  set reports $out/reports
+  file mkdir $reports
+  set file [open $reports/${stage}_slack.rpt w]
+  foreach mode {0 1} {
+    set_case_analysis $mode [get_ports scan_en]
+    foreach corner {slow fast} {
+      puts $file [format "scan_en=%d %s setup %.1f ps hold %.1f ps" $mode $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  puts $file [format "scan_en=0 tns %.1f ps" [sta::total_negative_slack -max]]
+  close $file
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} > $reports/${stage}_setup_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} > $reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  unset_case_analysis [get_ports scan_en]
+  step "$stage: [exec cat $reports/${stage}_slack.rpt]"
+}
