@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route final gds handoff check-floorplan check-floorplan-bad check-logs \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks check-floorplan check-floorplan-bad check-logs \
   bench early signoff ci clean FORCE
 all: place
 
@@ -75,6 +75,7 @@ scan: $(OUT)/scanned.odb
 cts: $(OUT)/cts.odb
 groute: $(OUT)/groute.odb
 route: $(OUT)/routed.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
@@ -102,7 +103,13 @@ $(OUT)/routed.inputs: $(OUT)/groute.odb flow/stages/setup.tcl flow/stages/timing
 $(OUT)/routed.odb: $(OUT)/routed.inputs
 	$(OPENROAD) -log $(OUT)/logs/route.log flow/stages/route.tcl
 
-$(OUT)/final.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
+$(OUT)/eco.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/eco.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(OUT)/eco.odb: $(OUT)/eco.inputs
+	$(OPENROAD) -log $(OUT)/logs/eco.log flow/stages/eco.tcl
+
+$(OUT)/final.inputs: $(OUT)/eco.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
 	$(stamp)
 
 $(OUT)/final.odb: $(OUT)/final.inputs
@@ -151,10 +158,23 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 early: $(OUT)/placed.odb
-	signoff run $(CONFIG) --early $(OUT)/placed.odb -j $(THREADS)
+	signoff run $(CONFIG) --early $(OUT)/placed.odb -j $(THREADS) --out build/signoff/early
 
-signoff:
-	signoff run $(CONFIG)
+# The whole sign-off: every stage to GDS, the command, then the project's
+# own checks of what the command does not measure. Each own check runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: $(OUT)/final.gds
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jxl_bsd; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OUT)/final.odb
+	@status=0; \
+	$(OPENROAD) scripts/check_final.tcl || status=1; \
+	for corner in SS TT FF; do CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl || status=1; done; \
+	scripts/scan_shift.sh || status=1; \
+	scripts/fourstate.sh || status=1; \
+	exit $$status
 
 ci: check-floorplan check-logs early bench
 

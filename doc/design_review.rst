@@ -165,3 +165,31 @@ Second reading
        after reset too, and ``CTRL.COMMIT`` reads 1 until it is done.
        Reset restores default tables.
      - ``idle_commit``, ``reset_clk`` (priced with the default tables).
+
+Implementation
+--------------
+
+These cases came up while the block was taken to layout. Each changes the
+plan, and each was worked through against the requirements in the same way
+as the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The block has 8,826 flops, 8,758 of them on clk. With one of the
+       plan's eight chains kept for pclk, seven chains would hold 1,251
+       flops each, over the limit of 1,200.
+     - serious
+     - Nine chains. Chains 0 to 7 take the clk flops in eight stripes of
+       about 1,095, chain 8 the 68 pclk flops. ``scan_in`` and
+       ``scan_out`` widen to nine bits.
+     - The scan stage's own count, which stops the flow over 1,200, the
+       chain check of the final database and the scan-shift simulation
+       (run record "Scan chains, clock trees and routing").

@@ -1,6 +1,4 @@
-# Timing set-up shared by the stages after the clock tree: both repair
-# corners loaded, the functional SDC read with the tree built, clocks
-# propagated, and the scan enable freed so that shift paths get hold repair.
+# Timing set-up after the clock tree
 
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/stages/setup.tcl
@@ -23,10 +21,18 @@ proc read_constraints {} {
 set setup_margin 10
 set hold_margin 15
 
+# Repair each mode with scan_en held as sign-off holds it. With scan_en
+# left free, the scan-in hold checks of the register file, which stay
+# timed in functional mode, were left 44 ps short at the fast corner.
 proc repair_both {} {
   global setup_margin hold_margin
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Slack of each corner and mode, with the scan enable held as in sign-off
