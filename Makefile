@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks check-floorplan check-floorplan-bad check-logs \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
   bench early signoff ci clean FORCE
 all: place
 
@@ -170,13 +170,35 @@ signoff: $(OUT)/final.gds
 
 own-checks: $(OUT)/final.odb
 	@status=0; \
-	$(OPENROAD) scripts/check_final.tcl || status=1; \
-	for corner in SS TT FF; do CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl || status=1; done; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/fourstate.sh || status=1; \
 	exit $$status
 
-ci: check-floorplan check-logs early bench
+# Own checks of the final database: SLVT share, register-file region,
+# utilization, outline, keep-out, scan chains, and the clock trees at each
+# corner, one corner a session. The -bad targets damage the design in
+# memory, so that each check is seen to fail.
+check-final: $(OUT)/final.odb
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD) scripts/check_final.tcl
+
+check-final-bad: $(OUT)/final.odb
+	CHECK_DB=$(OUT)/final.odb CHECK_BAD=1 $(OPENROAD) scripts/check_final.tcl
+
+check-clocks: $(OUT)/final.odb
+	@status=0; for corner in SS TT FF; do \
+	  CHECK_DB=$(OUT)/final.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	done; exit $$status
+
+check-clocks-bad: $(OUT)/final.odb
+	CHECK_DB=$(OUT)/final.odb CHECK_CORNER=TT CHECK_BAD=1 $(OPENROAD) scripts/check_clocks.tcl
+
+# The chain check of the stitched database, for CI
+check-scan: $(OUT)/scanned.odb
+	CHECK_DB=$(OUT)/scanned.odb $(OPENROAD) scripts/check_final.tcl
+
+ci: check-floorplan check-scan check-logs early bench
 
 clean:
 	rm -rf build/flow

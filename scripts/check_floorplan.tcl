@@ -2,23 +2,7 @@
 
 set out $::env(FLOW_OUT)
 set bad [expr {[info exists ::env(CHECK_FLOORPLAN_BAD)] && $::env(CHECK_FLOORPLAN_BAD) eq "1"}]
-set failures 0
-
-proc check {name passed detail} {
-  global failures
-  if {$passed} {
-    puts [format "PASS  %-24s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-24s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc um {value} { return [expr {double($value) / $::dbu}] }
-
-proc overlaps {box x1 y1 x2 y2} {
-  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 # Measure the start utilization on the floorplan, in a database of its own
 set floorplan_db [odb::dbDatabase_create]
@@ -71,20 +55,11 @@ if {$bad} {
 }
 
 # Outline
-check square_outline [expr {[$die dx] == [$die dy] && [$core dx] == [$core dy]}] \
-  [format "die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+check_square_outline $block
 
 # Keep-out at the north-east corner
-set keep_x1 [expr {[$die xMax] - 20 * $dbu}]
-set keep_y1 [expr {[$die yMax] - 20 * $dbu}]
-set keep_x2 [$die xMax]
-set keep_y2 [$die yMax]
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[overlaps [$inst getBBox] $keep_x1 $keep_y1 $keep_x2 $keep_y2]} {
-    lappend intruders [$inst getName]
-  }
-}
+lassign [keepout_box $block] keep_x1 keep_y1 keep_x2 keep_y2
+set intruders [insts_in_box $block $keep_x1 $keep_y1 $keep_x2 $keep_y2]
 check keepout_cells [expr {![llength $intruders]}] "[llength $intruders] cells in the 20 x 20 um corner [lrange $intruders 0 2]"
 
 set hard_blockage 0
@@ -111,25 +86,8 @@ foreach layer {M1 M2 M3 M4 M5} {
 }
 check keepout_routing [expr {![llength $missing]}] "routing blockages on [lsort $blocked], missing [expr {[llength $missing] ? $missing : "none"}]"
 
-set grid_shapes 0
 set lowest_allowed [[$tech findLayer M6] getRoutingLevel]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} continue
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        set layer [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
-      } else {
-        set layer [$box getTechLayer]
-      }
-      if {[$layer getRoutingLevel] < $lowest_allowed} {
-        incr grid_shapes
-      }
-    }
-  }
-}
+set grid_shapes [llength [swire_shapes_below $block $lowest_allowed $keep_x1 $keep_y1 $keep_x2 $keep_y2]]
 check keepout_grid [expr {$grid_shapes == 0}] "$grid_shapes supply shapes below M6 in the corner"
 
 # Pin sides
@@ -213,18 +171,13 @@ if {$region eq "NULL"} {
   check regfile_region 0 "no region named regfile"
 } else {
   set box [lindex [$region getBoundaries] 0]
-  set share [expr {100.0 * [um [$box getDX]] * [um [$box getDY]] / ([um [$core dx]] * [um [$core dy]])}]
-  set outside 0
-  set members 0
+  set share [region_share $block $region]
+  set group_insts {}
   foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set inst_box [$inst getBBox]
-      if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax] || [$inst_box yMin] < [$box yMin] || [$inst_box yMax] > [$box yMax]} {
-        incr outside
-      }
-    }
+    lappend group_insts {*}[$group getInsts]
   }
+  set members [llength $group_insts]
+  set outside [llength [outside_region $region $group_insts]]
   set centre_offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
   check regfile_region [expr {$share <= 12.0 && $members > 0 && $outside == 0 && $centre_offset < 1.0}] \
     [format "%.1f%% of the core, %d members, %d outside, %.2f um off the centre line" $share $members $outside $centre_offset]
@@ -331,7 +284,8 @@ check scan_enable [expr {$free_enable == 0 && ![llength $foreign]}] \
 set counts {L 0 R 0 SL 0}
 set cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+  set vt [master_vt [$inst getMaster]]
+  if {$vt ne ""} {
     dict incr counts $vt
     incr cells
   }
