@@ -1,14 +1,17 @@
 # jxl_bsd fill and final database
 
 source flow/stages/setup.tcl
-read_db $out/eco.odb
+read_db $out/routed.odb
 set block [ord::get_db_block]
 
 # Fill the rows with decaps, then fillers
 step "final: filling the rows"
+# Each Vt flavour takes fillers of its own implant
 set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${cell}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement

@@ -161,7 +161,7 @@ set_io_pin_constraint -region left:0-$west_top -pin_names [get_ports {coef_* qf_
 set_io_pin_constraint -region right:0-$east_top -pin_names [get_ports {wc_* dec_*}]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {p* rst_n scan_*}]
 # The clk tree is built from the centre of the south edge
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_side / 2.0}] 0] -pin_size {0.024 0.084}
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_side / 2.0}] 0] -pin_size {0.024 0.084} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -6,10 +6,9 @@ set block [ord::get_db_block]
 read_constraints
 set reports $out/reports
 
-set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
-
 # Route signals on M2 to M7 along the guides
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
 step "route: detailed routing"
 detailed_route {*}$route_args
 
