@@ -24,6 +24,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin at placement, and the chains are stitched by location after it; scan_out is tied low in the RTL until then"
 
+# Reserved and unused port bits
+[[allow]]
+what = "constant_output"
+names = ["dec_tdata[10]", "dec_tdata[11]", "dec_tdata[12]", "dec_tdata[13]", "dec_tdata[14]", "dec_tdata[15]"]
+reason = "bits 15:10 of the decision word are zero by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[1]", "pstrb[2]", "pstrb[3]"]
+reason = "no register has a writable bit above bit 7, so only the low byte of the write data and its strobe are read"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -27,7 +27,7 @@ global_route -start_incremental
 repair_both
 
 # Hold every unchanged cell in place while the new and resized ones are
-# legalized, so that the routing around them stays valid
+# legalized, so that the extracted timing still holds for the rest
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,23 +48,16 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute every net that touches a new, resized or moved cell
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+# Reroute the whole block on new guides. An incremental global route in a
+# new session guides every net afresh, so the old wires no longer follow
+# their guides and the detailed router breaks on them (checkConnectivity).
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-step "eco: [llength $changed] cells changed, [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+step "eco: [llength $changed] cells changed, every signal wire removed for the reroute"
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M4-M7
