@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair both modes as before routing, on the extracted parasitics
+# Repair slew and capacitance, then both modes, on the extracted parasitics
 step "eco: repairing setup and hold"
 global_route -start_incremental
+repair_design
 repair_both
 
 # Hold every unchanged cell in place while the new and resized ones are
