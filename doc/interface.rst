@@ -52,7 +52,10 @@ scan_out            out   9      scan chain outputs
 Every output is driven from a flop. A beat moves on a stream when valid and
 ready are both 1 at a rising edge of ``clk``. The block never withdraws
 ``wc_tvalid`` or ``dec_tvalid``, and never changes their data, before the
-beat has moved.
+beat has moved. A beat on ``wc_`` or ``dec_`` that moves while ``rst_n`` is
+asserted is void, and the entropy coder must be reset with the block. From
+the power-up state the valids can be high until the third clk edge after
+``rst_n`` falls.
 
 Coefficient stream
 ------------------

@@ -356,12 +356,15 @@ module jxl_bsd_tb;
       else if ({dec_tlast, dec_tdata} != dec_held) fail($sformatf("decision %0d changed before it moved", dec_idx));
     end
 
-    // Output transfers
-    if (wc_tvalid && wc_tready) begin
+    // Output transfers. A beat that moves while rst_n is asserted is void,
+    // because the receiver is reset with the block; from a random power-up
+    // state the valids can be high until the reset has passed its
+    // synchronizer.
+    if (wc_tvalid && wc_tready && rst_n) begin
       wc_accept();
       last_activity = cycle;
     end
-    if (dec_tvalid && dec_tready) begin
+    if (dec_tvalid && dec_tready && rst_n) begin
       dec_accept();
       last_activity = cycle;
     end
