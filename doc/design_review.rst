@@ -81,6 +81,9 @@ Plan review
        checks the spacing.
      - Placed timing at SS with the merge paths at non-negative slack
        (recorded in ``runs/``). The assertion is active in every bench run.
+       Routed: the read path has +57.2 ps at SS and the register-file
+       write enables -27.3 ps (run record "Scan chains, clock trees and
+       routing"), open.
    * - 8
      - The west third of the band below the macros held the lanes, tables
        and field buffer, 55 to 67% local density against a 33% average.
@@ -88,13 +91,15 @@ Plan review
      - The field buffer sits in the east third beside the walker, and the
        lanes fetch each region's step ahead over a registered path.
      - Local density of the west third from the first placed run, recorded
-       in ``runs/``.
+       in ``runs/``. Routed: 45.8% (run record "Scan chains, clock trees
+       and routing").
    * - 9
      - IR drop judged at the typical corner passes a macro drop that fails
        at 0.63 V.
      - moderate
      - IR drop is judged at the slow corner with 3 mW for each macro.
-     - Sign-off IR drop at SS on the routed design.
+     - Sign-off IR drop at SS on the routed design: 1.16% (run record
+       "Scan chains, clock trees and routing").
    * - 10
      - At six lanes a layer ends in lane 3 of its last beat, so one beat
        carries two layers under one ``tuser`` and ``tlast``.

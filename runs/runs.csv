@@ -8,3 +8,6 @@ place-5,04_regfile_fence,46234ac,3,global placement,63475,,,,,1.73,,31371,whole 
 place-6,04_regfile_fence,46234ac,3,placement,63475,,-1.4,-1.4,,1.73,,31371,new cells joined by name; legalization +49% HPWL
 place-7,04_regfile_fence,46234ac,3,placement,63475,,17.0,0,,2.49,,31371,new cells joined by location; repair_design after repair_timing
 place-8,04_regfile_fence,46234ac,3,placement,63475,62294,42.4,0,-8.3,2.24,,31371,flops and gates fenced in 3.1% of the core; all checks pass; WNS with scan_en held at 0
+route-1,06_first_full_pass,718e298,3,detailed route,63475,,12.1,0,13.7,0,,31371,first route; slacks at global route with scan_en free; clk pin half outside the die; DRT-0255 on net clk
+route-2,06_first_full_pass,13b3ef3,3,GDS and sign-off,63476,69206,-27.3,-32.4,-31.4,0,0,31371,clk pin on the boundary; hold repaired per mode; sign-off figures (routed and extracted)
+eco-1,06_first_full_pass,5e3c331,3,ECO,63476,,,,,0,,31371,incremental reroute of touched nets; checkConnectivity breaks then a crash

@@ -494,6 +494,27 @@ check scan_chains [expr {![llength $problems]}] \
     [format "%d chains of %s flops (limit %d), chains 0-7 on clk and 8 on pclk (clocks seen: %s), none ends on a synchronizer first stage, %d of %d scan flops in one chain each" \
       [llength $lengths] [join $lengths {, }] $chain_limit $clocks_seen [dict size $in_chain] [dict size $scan_flops]]}]
 
+# Local density of the west third of the band below the macro row
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+set west_x2 [expr {[$core xMin] + [$core dx] / 3}]
+set west_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [is_physical [$inst getMaster]]} continue
+  if {![overlaps $box [$core xMin] [$core yMin] $west_x2 $band_top]} continue
+  set width [expr {min([$box xMax], $west_x2) - max([$box xMin], [$core xMin])}]
+  set height [expr {min([$box yMax], $band_top) - max([$box yMin], [$core yMin])}]
+  set west_area [expr {$west_area + [um $width] * [um $height]}]
+}
+set band_area [expr {[um [expr {$west_x2 - [$core xMin]}]] * [um [expr {$band_top - [$core yMin]}]]}]
+puts [format "INFO  west_band_density      %.1f%% of %.0f um2 below the macro row, west third, without taps and fill" \
+  [expr {100.0 * $west_area / $band_area}] $band_area]
+
 if {$failures} {
   puts "check_final: $failures checks failed"
   exit 1

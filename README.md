@@ -7,36 +7,44 @@ streams the winning quantized coefficients and one decision word per
 varblock to the entropy coder. It is one flat ASAP7 block at 1.0 GHz with
 six `fakeram_256x128` tile-buffer macros.
 
-![Placed jxl_bsd](runs/images/placed.png)
+![Routed jxl_bsd](runs/images/routed.png)
 
-The design is **not signed off**. The flow currently ends at global
-placement with timing repair. Clock trees, routing, GDS and the full
-sign-off run are the next work (see Status).
+The design is **not signed off**. The flow runs from RTL to a routed,
+filled GDS, and the first complete sign-off run (run route-2, flow of
+commit 13b3ef3) leaves setup, hold, slew, clock slew, one crossing,
+gate-level simulation and the register match to the RTL open. Each stands
+in `signoff/pending` with its figure.
+
+The RTL is frozen at commit 718e298 (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column: commits for the
 `signoff` bench, coverage and mutant runs, and the rows of `runs/runs.csv`
-for the flow (place-8 is the RTL of commit 3aabe5b placed by the flow of the
-commit that added it). "open" means that the flow has not reached the stage
-that gives the figure.
+for the flow. route-2 is the routed database of commit 13b3ef3, judged by
+`signoff run` in both modes at SS, TT and FF (run record "Scan chains,
+clock trees and routing").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact against the model | all runs pass | 11 of 11 pass | bench at 3aabe5b |
-| tile throughput (`bench_tile_cycles`) | at most 16,339 cycles | 14,211 | bench at 3aabe5b |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | mutants at 3aabe5b |
-| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | coverage at 3aabe5b |
-| setup slack at SS, func, placed (ideal clocks, 5% OCV) | at least -50 ps at this stage | +37.9 ps, TNS 0 | place-8 |
-| setup and hold slack, routed, every mode and corner | 0 ps | open | |
-| cells | plan about 48,000 placed | 63,475 synthesized, 62,294 placed | place-8 |
-| SLVT share of cells | at most 35% | 14.5% | place-8 |
-| starting utilization, square outline | 52% | 51.6%, 177.12 um core | place-8 |
-| register-file region | at most 12% of the core | 3.1% | place-8 |
-| north-east keep-out clean | no cell, no wire below M6 | no cell, blockages on M1 to M5, no grid below M6; wires open | place-8 |
-| static IR drop at SS | at most 2% per rail | open | |
-| scan chains | 8, at most 1,200 flops, no mixed clocks | open (flops swapped, not stitched) | |
-| four-state check after reset | no unknown control output | pass | `scripts/fourstate.sh` |
+| bench, bit-exact against the model | all runs pass | 11 of 11 pass | bench at 713f430 |
+| tile throughput (`bench_tile_cycles`) | at most 16,339 cycles | 14,211 | bench at 713f430 |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | route-2 |
+| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | route-2 |
+| setup slack, routed, func | 0 ps | -27.3 ps at SS (3 endpoints), TNS -32.4 ps | route-2 |
+| hold slack, routed, func and shift | 0 ps | -31.4 ps at FF (5 endpoints) | route-2 |
+| slew, capacitance | Liberty limits | 459 pins over 320 ps at SS, 1 over capacitance | route-2 |
+| clock-pin slew at TT | at most 60 ps | 86.0 ps on 12 pins | route-2 |
+| port registers from the mean clock arrival | within 30 ps | 19.0 ps | route-2 |
+| cells | plan about 48,000 placed | 63,476 synthesized, 69,206 routed without fill | route-2 |
+| SLVT share of cells | at most 35% | 14.1% | route-2, `check_final.tcl` |
+| starting utilization, square outline | 52% | 51.6%, 177.12 um core in a 181.44 um die | route-2 |
+| register-file region | at most 12% of the core | 3.1% | route-2, `check_final.tcl` |
+| north-east keep-out clean | no cell, no wire below M6 | clean | route-2, `check_final.tcl` |
+| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.16% | route-2 |
+| DRC, LVS, antennas | clean | clean | route-2 |
+| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,095 at most, chain 8 on pclk; all shift | route-2, `scan_shift.sh` |
+| four-state check after reset | no unknown control output | pass | `scripts/fourstate.sh` at 713f430 |
 
 ## Using the repository
 
@@ -49,21 +57,28 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: the bench, mutants and the specification lock through
-`signoff`, synthesis, floorplan, power grid and placement, the early
-sign-off run on the placed database, the floorplan check and the check of
+which runs `make ci`: the bench, coverage, mutants and the specification
+lock through `signoff`, synthesis, floorplan, power grid, placement and
+scan stitching, the early sign-off run on the placed database, the
+floorplan check, the chain check of the stitched database and the check of
 the flow's logs. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage; a stage reruns when the content of its inputs changes |
-| `make bench` | `signoff run signoff/jxl_bsd.toml --only lock,design,bench,mutants` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage; a stage reruns when the content of its inputs changes |
+| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
+| `make own-checks` | `check-final`, `check-clocks`, the scan-shift simulation and the four-state check |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin list in `build/handoff/` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan-target check |
-| `make signoff` | the full sign-off run (fails until the flow reaches GDS) |
+| `make check-floorplan`, `check-final`, `check-clocks` | own checks; each has a `-bad` twin that damages the design in memory and must fail |
 | `python3 model/test_model.py` | the reference model's self-checks |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
 | `bash scripts/fourstate.sh` | the four-state check after reset |
+| `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
+
+A full `make signoff` takes about three hours on 12 threads, most of it in
+detailed routing (58 minutes in route-2) and the ECO's second route.
 
 ## Layout of the repository
 
@@ -80,11 +95,21 @@ the flow's logs. Other targets:
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model
-at 3 to 6 lanes; the full-size RTL at `LANES` = 3; the self-checking bench
-with eleven runs; placement on the designed floorplan at 1.0 GHz.
+Closed: the specification, interface and design review; the reference
+model at 3 to 6 lanes; the full-size RTL at `LANES` = 3; the self-checking
+bench with eleven runs; the flow from RTL through scan stitching, clock
+trees, routing and fill to GDS; the hand-off views; the project's own
+checks.
 
-Open, each listed in `signoff/pending`: clock trees, scan stitching,
-routing, GDS, hand-off views and every sign-off check that needs them. The
+RTL freeze: the RTL is frozen at commit 718e298, after the scan ports
+widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
+branches and runs in CI. From here on an RTL change needs a reason from a
+report, a review row or a failing test.
+
+Open, each listed in `signoff/pending`: setup and hold (an ECO stage
+repairs them and routes again), slew on register-file outputs, clock-pin
+slew on one leaf, the chain-8 port clock in the functional SDC, gate-level
+simulation with the corrected bench, the register match to the RTL after
+synthesis renamed the walkers' masks, and the sign-off record. The
 synthesized cell count is well above the plan's estimate of 48,000 because
 the cost register file and the field buffer are larger than budgeted.
