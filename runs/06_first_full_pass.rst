@@ -135,8 +135,22 @@ The bench changed once after the freeze (commit 713f430): gate-level runs
 from a random power-up state showed that it took output beats that moved
 during reset.
 
+Gate-level simulation
+---------------------
+
+In route-2 every gate-level run failed at 1.5 ns, from random and all-ones
+power-up states alike::
+
+  BENCH FAIL [workload] 1.500 ns: wc word 0 (tile 0 word 0): expected data
+  0000000000000000000dffecffb5ffc4 last 0, got data ffffffffffffffffffffffffffffffff last 1
+
+The valids start high and the bench took a beat that moved during reset as
+word 0. With the bench of commit 713f430, which voids such beats as the
+interface now states, ``signoff run --only gatesim`` passed all 22 runs on
+the synthesized and the route-2 netlists.
+
 Not run
 -------
 
-The ECO'd database was not judged in this pass. Gate-level simulation with
-the corrected bench and the ``--record`` run are still to come.
+The ECO'd database was not judged in this pass, and the ``--record`` run
+is still to come.

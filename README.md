@@ -11,8 +11,8 @@ six `fakeram_256x128` tile-buffer macros.
 
 The design is **not signed off**. The flow runs from RTL to a routed,
 filled GDS, and the first complete sign-off run (run route-2, flow of
-commit 13b3ef3) leaves setup, hold, slew, clock slew, one crossing,
-gate-level simulation and the register match to the RTL open. Each stands
+commit 13b3ef3) leaves setup, hold, slew, clock slew, one crossing and the
+register match to the RTL open. Each stands
 in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 718e298 (see Status).
@@ -108,8 +108,7 @@ report, a review row or a failing test.
 
 Open, each listed in `signoff/pending`: setup and hold (an ECO stage
 repairs them and routes again), slew on register-file outputs, clock-pin
-slew on one leaf, the chain-8 port clock in the functional SDC, gate-level
-simulation with the corrected bench, the register match to the RTL after
+slew on one leaf, the chain-8 port clock in the functional SDC, the register match to the RTL after
 synthesis renamed the walkers' masks, and the sign-off record. The
 synthesized cell count is well above the plan's estimate of 48,000 because
 the cost register file and the field buffer are larger than budgeted.
