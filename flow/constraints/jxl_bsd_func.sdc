@@ -33,8 +33,8 @@ source /opt/signoff/sdc.tcl
 
 # Stream interfaces on clk
 set core_clock [at_mean_arrival clk]
-set stream_inputs [get_ports {coef_tvalid coef_tdata[*] coef_tuser[*] coef_tlast qf_tvalid qf_tdata[*] qf_tlast wc_tready dec_tready scan_in[*]}]
-set stream_outputs [get_ports {coef_tready qf_tready wc_tvalid wc_tdata[*] wc_tlast dec_tvalid dec_tdata[*] dec_tlast scan_out[*]}]
+set stream_inputs [get_ports {coef_tvalid coef_tdata[*] coef_tuser[*] coef_tlast qf_tvalid qf_tdata[*] qf_tlast wc_tready dec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set stream_outputs [get_ports {coef_tready qf_tready wc_tvalid wc_tdata[*] wc_tlast dec_tvalid dec_tdata[*] dec_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 400 $stream_inputs
 set_input_delay {*}$core_clock -min 0 $stream_inputs
 set_output_delay {*}$core_clock -max 550 $stream_outputs
@@ -48,6 +48,13 @@ set_input_delay {*}$apb_clock -max 4500 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# Scan chain 8 holds the pclk flops, so its ports count from pclk with the
+# stream ports' budgets
+set_input_delay {*}$apb_clock -max 400 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_clock -max 550 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 # rst_n and presetn arrive without a clock and feed only the first stage of
