@@ -109,7 +109,7 @@ $(OUT)/eco.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/timing.tc
 $(OUT)/eco.odb: $(OUT)/eco.inputs
 	$(OPENROAD) -log $(OUT)/logs/eco.log flow/stages/eco.tcl
 
-$(OUT)/final.inputs: $(OUT)/eco.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
+$(OUT)/final.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
 	$(stamp)
 
 $(OUT)/final.odb: $(OUT)/final.inputs

@@ -135,6 +135,35 @@ The bench changed once after the freeze (commit 713f430): gate-level runs
 from a random power-up state showed that it took output beats that moved
 during reset.
 
+Second ECO
+----------
+
+The second ECO stage (commit 0a15f24, with ``repair_design`` added)
+repaired 290 cells on the extracted parasitics, removed every signal wire
+and routed again, 23,525 router markers down to 0 in about an hour. Its
+database met setup and narrowed hold and slew (run eco-2, sign-off with
+the SDC of commit 70ec25b)::
+
+  setup_slack_ns=0.010267 hold_slack_ns=-0.010218
+
+============================  ================  ================
+figure                        route-2           eco-2
+============================  ================  ================
+setup, func, SS               -27.3 ps          +10.3 ps
+hold, FF                      -31.4 ps          -10.2 ps
+pins over 320 ps slew, SS     459               78 (worst 451 ps)
+router check markers          0                 21,115 Min_Area on M2 and more
+KLayout DRC beyond stock      0                 287 M2.S.6, 1,679 M3.S.6 and more
+GDS shapes missing (LVS)      0                 12 on M2
+============================  ================  ================
+
+The router reported no violation at its end, yet sign-off's checker found
+thousands of minimum-area and corner-spacing markers and twelve M2 shapes
+that the GDS lacks. The cause is not found. Because a layout that fails
+DRC is worse for the chip than 31 ps of hold, the final stage reads the
+routed database again, and the ECO stays a stage of its own until its
+reroute is clean.
+
 Gate-level simulation
 ---------------------
 
@@ -149,8 +178,9 @@ word 0. With the bench of commit 713f430, which voids such beats as the
 interface now states, ``signoff run --only gatesim`` passed all 22 runs on
 the synthesized and the route-2 netlists.
 
-Not run
--------
+Last run
+--------
 
-The ECO'd database was not judged in this pass, and the ``--record`` run
-is still to come.
+Run route-3 judged the route-2 database again with the SDC of commit
+70ec25b (chain 8's ports on pclk), the allowed reserved bits and the
+corrected bench, and wrote ``runs/signoff.csv`` with ``--record``.

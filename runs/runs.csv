@@ -11,3 +11,5 @@ place-8,04_regfile_fence,46234ac,3,placement,63475,62294,42.4,0,-8.3,2.24,,31371
 route-1,06_first_full_pass,718e298,3,detailed route,63475,,12.1,0,13.7,0,,31371,first route; slacks at global route with scan_en free; clk pin half outside the die; DRT-0255 on net clk
 route-2,06_first_full_pass,13b3ef3,3,GDS and sign-off,63476,69206,-27.3,-32.4,-31.4,0,0,31371,clk pin on the boundary; hold repaired per mode; sign-off figures (routed and extracted)
 eco-1,06_first_full_pass,5e3c331,3,ECO,63476,,,,,0,,31371,incremental reroute of touched nets; checkConnectivity breaks then a crash
+eco-2,06_first_full_pass,0a15f24,3,ECO and sign-off,63476,69454,10.3,0,-10.2,0,21115,31371,repair on extracted parasitics and full reroute; timing better but router check and DRC fail; not in the flow
+route-3,06_first_full_pass,70ec25b,3,sign-off,63476,69206,-27.3,-32.4,-31.4,0,0,31371,route-2 database with chain 8 ports on pclk; recorded in runs/signoff.csv

@@ -10,10 +10,10 @@ six `fakeram_256x128` tile-buffer macros.
 ![Routed jxl_bsd](runs/images/routed.png)
 
 The design is **not signed off**. The flow runs from RTL to a routed,
-filled GDS, and the first complete sign-off run (run route-2, flow of
-commit 13b3ef3) leaves setup, hold, slew, clock slew, one crossing and the
-register match to the RTL open. Each stands
-in `signoff/pending` with its figure.
+filled GDS. The last complete sign-off run (route-3: the routed database
+of commit 13b3ef3 with the SDC of commit 70ec25b) leaves setup, hold, slew,
+clock slew and the register match to the RTL open. Each stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen at commit 718e298 (see Status).
 
@@ -22,8 +22,9 @@ The RTL is frozen at commit 718e298 (see Status).
 Figures come from the runs named in the last column: commits for the
 `signoff` bench, coverage and mutant runs, and the rows of `runs/runs.csv`
 for the flow. route-2 is the routed database of commit 13b3ef3, judged by
-`signoff run` in both modes at SS, TT and FF (run record "Scan chains,
-clock trees and routing").
+`signoff run` in both modes at SS, TT and FF, and route-3 the same
+database judged again with the SDC of commit 70ec25b (run record "Scan
+chains, clock trees and routing").
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -77,8 +78,10 @@ the flow's logs. Other targets:
 | `bash scripts/fourstate.sh` | the four-state check after reset |
 | `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
 
-A full `make signoff` takes about three hours on 12 threads, most of it in
-detailed routing (58 minutes in route-2) and the ECO's second route.
+A full `make signoff` takes about two and a half hours on 10 to 12
+threads, most of it in detailed routing (58 minutes in route-2). The ECO
+stage (`make eco`) stands apart from the chain until its reroute is
+clean.
 
 ## Layout of the repository
 
@@ -106,9 +109,9 @@ widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
 branches and runs in CI. From here on an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Open, each listed in `signoff/pending`: setup and hold (an ECO stage
-repairs them and routes again), slew on register-file outputs, clock-pin
-slew on one leaf, the chain-8 port clock in the functional SDC, the register match to the RTL after
-synthesis renamed the walkers' masks, and the sign-off record. The
+Open, each listed in `signoff/pending`: setup and hold (the ECO stage
+repairs them but its reroute breaks the layout, so it is not in the flow
+yet), slew on register-file outputs, clock-pin slew on one leaf, and the
+register match to the RTL after synthesis renamed the walkers' masks. The
 synthesized cell count is well above the plan's estimate of 48,000 because
 the cost register file and the field buffer are larger than budgeted.
