@@ -4,8 +4,8 @@
 # pclk tree stays local to the APB bridge by the south edge. The tree
 # builder would put the six macros on a macro tree of their own, clocked
 # well before the flops around them, so their clock pins are taken off
-# before the tree is built and each is hung afterwards on the leaf net of
-# the nearest free-running flop. The SDC is then read again with the tree
+# before the tree is built and each gets afterwards a leaf buffer of its own
+# beside the leaf of the nearest free-running flop. The SDC is then read again with the tree
 # built, so that the port budgets follow the tree's mean arrival, and setup
 # and hold are repaired at the slow and fast corners together.
 
@@ -39,8 +39,14 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Hang each macro on the leaf net of the nearest flop that sits directly on
-# a clk tree buffer (not behind a clock gate)
+# Give each macro a leaf buffer of its own, driven from the net that feeds
+# the leaf buffer of the nearest flop that sits directly on a clk tree
+# buffer (not behind a clock gate). The macro's clock pin (25 fF) is then
+# at the same depth as the flops around it and loads no flop leaf: hung on a
+# flop leaf itself, two macros on one leaf took its clock-pin slew at TT to
+# 86 ps (sign-off run route-3).
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach macro $macros {
   set pin [$macro findITerm clk]
   set pin_box [$pin getBBox]
@@ -56,23 +62,36 @@ foreach macro $macros {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getMaster]
+        set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [$driver getName]]} continue
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $mx) + abs($y - $my)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net found for [$macro getName]"
+    error "cts: no leaf buffer found for [$macro getName]"
   }
-  $pin connect $best
-  step [format "cts: %s on leaf net %s, %.1f um from its nearest flop" [$macro getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_${index}_clk"]
+  set net [odb::dbNet_create $block "clknet_macro_${index}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Beside the pin, west of the macro's halo; legalized below
+  $buffer setLocation [expr {$mx - 4 * $dbu}] [expr {$my - $my % 270}]
+  $buffer setPlacementStatus PLACED
+  step [format "cts: %s on its own leaf buffer, fed from %s (the leaf of a flop %.1f um away)" \
+    [$macro getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # Constraints again with the tree built: the port budgets now count from
 # the tree's mean arrival at the registers

@@ -48,6 +48,16 @@ join_regfile_group
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_timing.rpt
 
+# Slew again on the rerouted nets: in route-3 the register-file outputs
+# that the router had taken round the congested ring kept 327 slew misses
+# after the first pass.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+join_regfile_group
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_slew.rpt
+
 step "groute: repairing antennas"
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement

@@ -17,8 +17,10 @@ proc read_constraints {} {
 }
 
 # Setup at the slow corner and hold at the fast one, with margins that
-# cover the gap to extracted parasitics.
-set setup_margin 10
+# cover the gap to extracted parasitics. Route-3 lost 18 ps of setup on the
+# register-file clock-gate enables from global route to sign-off, so setup
+# keeps 20.
+set setup_margin 20
 set hold_margin 15
 
 # Repair each mode with scan_en held as sign-off holds it. With scan_en
@@ -33,6 +35,46 @@ proc repair_both {} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
   unset_case_analysis [get_ports scan_en]
+  if {[isolate_scan_in_hold] > 0} {
+    foreach mode {0 1} {
+      set_case_analysis $mode [get_ports scan_en]
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+}
+
+# The hold repair delays no net whose driver is short of setup slack. A
+# register-file flop's QN feeds the read logic, which is setup-critical,
+# and the next flop's SI, so the scan-in hold misses between clock-gate
+# branches stayed (-43.8 ps at global route in route-3, RSZ-0064). A
+# buffer at each such SI pin gives the scan path a net of its own, which
+# the hold repair can then delay. Returns the number of pins buffered.
+proc isolate_scan_in_hold {} {
+  global hold_margin
+  set master BUFx2_ASAP7_75t_R
+  # Collect the pins in both modes first: each buffer inserted would make
+  # the next slack query retime the design
+  set short {}
+  foreach mode {0 1} {
+    set_case_analysis $mode [get_ports scan_en]
+    foreach pin [get_pins -hierarchical */SI] {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin} continue
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net]] <= 2} continue
+      dict set short [get_full_name $pin] [get_full_name $net]
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  set count 0
+  dict for {pin net} $short {
+    insert_buffer -buffer_cell $master -net $net -load_pins [list $pin] \
+      -buffer_name scan_isolate_$count -net_name scan_isolate_net_$count
+    incr count
+  }
+  step "$count scan-in pins short of hold got a net of their own"
+  return $count
 }
 
 # Slack of each corner and mode, with the scan enable held as in sign-off
