@@ -10,11 +10,12 @@ read_db $out/cts.odb
 set block [ord::get_db_block]
 read_constraints
 
-# Every routing layer keeps a quarter of its tracks free for the detailed
-# router, as the platform's default. M2 keeps more: it carries the pin
-# access of every cell under the M1 and M2 rails.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.40
+# Every routing layer keeps a fifth of its tracks free for the detailed
+# router and M2 keeps 30%, for the pin access under the M1 and M2 rails.
+# With the platform's quarter and 40% on M2, the router took 130 rounds
+# round the register-file fence and still had overflow after 40 minutes.
+set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M2 0.30
 set reports $out/reports
 file mkdir $reports
 
