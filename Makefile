@@ -103,11 +103,13 @@ $(OUT)/routed.inputs: $(OUT)/groute.odb flow/stages/setup.tcl flow/stages/timing
 $(OUT)/routed.odb: $(OUT)/routed.inputs
 	$(OPENROAD) -log $(OUT)/logs/route.log flow/stages/route.tcl
 
-$(OUT)/eco.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/eco.tcl $(FUNC_SDC) FORCE
+$(OUT)/eco.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/timing.tcl flow/stages/eco.tcl flow/stages/route.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
+# Repair on extracted parasitics, then a full reroute in a session of its own
 $(OUT)/eco.odb: $(OUT)/eco.inputs
 	$(OPENROAD) -log $(OUT)/logs/eco.log flow/stages/eco.tcl
+	ROUTE_SOURCE=eco_placed ROUTE_TARGET=eco $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/stages/route.tcl
 
 $(OUT)/final.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
 	$(stamp)

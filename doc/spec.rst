@@ -368,7 +368,9 @@ Clocks
 The clk tree is built from the clk pin at the centre of the south edge.
 The macros' clock pins hang on the register tree, not on a tree of their
 own, so the SRAM read paths see the same insertion delay as the flops
-around them. The pclk tree stays local to the APB bridge. Port registers
+around them. Each macro has a leaf buffer of its own, fed from the same
+branch as the leaf of the nearest flop, because a macro's clock pin
+(25 fF) on a flop leaf slows the clock edge at that leaf's flops. The pclk tree stays local to the APB bridge. Port registers
 must arrive within 30 ps of the mean arrival, and the project's own script
 measures skew and insertion delay after the tree is built.
 

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then both modes, on the extracted parasitics
 step "eco: repairing setup and hold"
 global_route -start_incremental
+detailed_placement
 repair_design
 repair_both
 
@@ -49,34 +50,31 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute the whole block on new guides. An incremental global route in a
-# new session guides every net afresh, so the old wires no longer follow
-# their guides and the detailed router breaks on them (checkConnectivity).
+# Guide the changed nets again and drop every signal wire. The detailed
+# routing runs in a fresh session (route.tcl on eco_placed.odb): routed in
+# this session, after the incremental global route, the router left out its
+# minimum-area patches, and sign-off's router check found 21,115 markers on
+# the eco-2 database.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-step "eco: [llength $changed] cells changed, every signal wire removed for the reroute"
 global_connect
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db $out/eco_failed.odb
-  error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+# Check that every net to be routed has guides
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
 }
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# Timing after the reroute
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
+if {$unguided > 0} {
+  error "eco: $unguided nets have no route guides"
 }
-report_stage eco
-
-write_db $out/eco.odb
-step "eco: wrote $out/eco.odb"
+step "eco: [llength $changed] cells changed, every signal wire removed for the reroute"
+write_db $out/eco_placed.odb
+step "eco: wrote $out/eco_placed.odb"
