@@ -10,10 +10,15 @@ six `fakeram_256x128` tile-buffer macros.
 ![Routed jxl_bsd](runs/images/routed.png)
 
 The design is **not signed off**. The flow runs from RTL to a routed,
-filled GDS. The last complete sign-off run (route-3: the routed database
-of commit 13b3ef3 with the SDC of commit 70ec25b) leaves setup, hold, slew,
-clock slew and the register match to the RTL open. Each stands in
-`signoff/pending` with its figure.
+filled GDS. The last complete sign-off run is route-3 (the routed database
+of commit 13b3ef3 with the SDC of commit 70ec25b). It leaves setup, hold,
+slew, clock slew and the register match to the RTL open, and each stands
+in `signoff/pending` with its figure. Since then synthesis, the clock
+tree, the repair steps and global routing have changed for those items
+(run record "Timing closure and the register match"). Run route-4,
+the first with those changes, passed global route, but its detailed
+routing had not converged when this pass ended, so no sign-off figure
+exists for the changes yet.
 
 The RTL is frozen at commit 718e298 (see Status).
 
@@ -77,11 +82,15 @@ the flow's logs. Other targets:
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
 | `bash scripts/fourstate.sh` | the four-state check after reset |
 | `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
+| `python3 scripts/guide_map.py GUIDES DIE_DBU OUT.png` | map of global-route usage from a guide file (`build/flow/jxl_bsd/route.guide`, die 181440) |
 
-A full `make signoff` takes about two and a half hours on 10 to 12
-threads, most of it in detailed routing (58 minutes in route-2). The ECO
-stage (`make eco`) stands apart from the chain until its reroute is
-clean.
+A full `make signoff` took about two and a half hours on 10 to 12
+threads in route-2, most of it in detailed routing (58 minutes). In
+route-4 detailed routing ran for over two hours without converging (run
+record "Timing closure and the register match"). The ECO stage
+(`make eco`) repairs the routed database on extracted parasitics and
+routes it again in a session of its own. It stays apart from the chain
+until a rerouted database of it passes sign-off's routing and DRC checks.
 
 ## Layout of the repository
 
@@ -109,9 +118,15 @@ widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
 branches and runs in CI. From here on an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Open, each listed in `signoff/pending`: setup and hold (the ECO stage
-repairs them but its reroute breaks the layout, so it is not in the flow
-yet), slew on register-file outputs, clock-pin slew on one leaf, and the
-register match to the RTL after synthesis renamed the walkers' masks. The
-synthesized cell count is well above the plan's estimate of 48,000 because
-the cost register file and the field buffer are larger than budgeted.
+Open, each listed in `signoff/pending` with its route-3 figure: setup and
+hold, slew on register-file outputs, clock-pin slew on one leaf, and the
+register match to the RTL. Each has a fix in the flow that no routed
+database has yet been judged with: scan-in isolation in the hold repair,
+a 20 ps setup margin, an own leaf buffer for each macro, a second slew
+repair at global route, and synthesis that maps case-function ROMs to
+logic (a trial `rtl` check on that synthesis matched every register).
+The congestion round the register-file fence is the main open problem of
+the layout: it detours nets at global route and slows detailed routing.
+The synthesized cell count is well above the plan's estimate of 48,000
+because the cost register file and the field buffer are larger than
+budgeted.
