@@ -73,7 +73,10 @@ register-file flops. The wire of such a net is 40 fF where its pins span
 ``u_merge.u_regfile/_00233_`` (driver at 104, 37 um) run west to x = 66 um
 and south to y = 10 um before reaching loads at x = 120 to 132 um. A map of
 guide usage showed a ring of tiles at or over M2 capacity round the fence.
-The fenced flops stand at up to 95% local density in 5 um bins. The
+The fenced flops stand at up to 95% local density in 5 um bins, and after
+its timing-driven resizing global placement raised its own target
+density from 0.60 to 0.82 (GPL-0110), so the logic round the fence packs
+well above the density asked for. The
 picture shows the mean usage of M2 to M5 in 5.7 um tiles for route-3, red
 at 80% of the tracks (``scripts/guide_map.py`` on the route guides); the
 fence is the pale square inside the red ring.
@@ -130,7 +133,9 @@ because detailed routing of route-4 held the memory it needs (about
 Detailed routing of route-4
 ---------------------------
 
-Global route ran at 6 threads and detailed routing at 12. The detailed
+The global-route database is that of trial G1, which ran the same
+commands on route-4's clock-tree database at 6 threads. Detailed routing
+ran at 12 threads. The detailed
 router converged far slower than in route-3, whose global route kept more
 tracks free:
 
@@ -143,11 +148,14 @@ iteration  route-3     route-4
 3          111         1,579
 4          13          930
 5          0           746
+6                      554
+7                      412
+8                      385
+9                      283
 =========  ==========  ==========
 
-The router was at 554 markers after iteration 6, about 95 minutes into
-detailed routing, and was stopped when this pass ended (see the run
-table).
+The router was stopped after iteration 9, with 283 markers left, 2 hours
+53 minutes into detailed routing, when this pass ended.
 
 Relaxing the global router's track reserve moved the congestion round the
 register-file fence from global to detailed routing rather than removing

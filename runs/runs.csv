@@ -16,4 +16,4 @@ route-3,06_first_full_pass,70ec25b,3,sign-off,63476,69206,-27.3,-32.4,-31.4,0,0,
 trial-P1,07_closure,718e298,3,global route,63476,,-9.5,-9.5,-110.9,0,,31371,route-3 netlist with padding on the register file's logic (no effect) and the new tree and repairs; 27 overflow rounds in 21 min
 trial-P3,07_closure,718e298,3,global route,63476,,-107.1,-2568.4,-82.4,0,,31371,fence at 40% density; figures before repair; wire length 615.6 mm against 588.7; stopped
 trial-P4,07_closure,718e298,3,global placement,63476,,,,,,,31371,routability-driven placement with the router's track adjustments; GPL-0089 target not reached
-route-4,07_closure,718e298,3,detailed route,63428,,-34.3,-172.7,-12.1,0,,31371,commit acf50c8; ROMs mapped to logic; 20% and 30% on M2 kept free; figures at global route; detailed route not converged
+route-4,07_closure,718e298,3,detailed route,63428,,-34.3,-172.7,-12.1,0,,31371,commit acf50c8; ROMs mapped to logic; 20% and 30% on M2 kept free; figures at global route; detailed route stopped after iteration 9 with 283 markers

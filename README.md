@@ -86,8 +86,8 @@ the flow's logs. Other targets:
 
 A full `make signoff` took about two and a half hours on 10 to 12
 threads in route-2, most of it in detailed routing (58 minutes). In
-route-4 detailed routing ran for over two hours without converging (run
-record "Timing closure and the register match"). The ECO stage
+route-4 detailed routing was stopped after almost three hours with 283
+markers left (run record "Timing closure and the register match"). The ECO stage
 (`make eco`) repairs the routed database on extracted parasitics and
 routes it again in a session of its own. It stays apart from the chain
 until a rerouted database of it passes sign-off's routing and DRC checks.
