@@ -332,11 +332,13 @@ below M6. Rows are cut 2 um around every macro.
 Below the macro row the data flows from west to east. The input registers,
 step fetch and lanes sit in the west third next to the input pins, with I
 above them. The accumulator, merge unit and cost register file take the
-centre. The register file's flops and clock gates stay inside one fenced region
-in the centre of the band below the macro row, away from the macro buses
-at the channel mouths. The fence is sized for those cells at 60% density,
-3.1% of the core against a limit of 12% (run record "Register-file
-fence at LANES = 3"), because the placer keeps every other cell out of it. The drain, walker,
+centre. The whole cost register file (its flops, clock gates and read and
+write logic) stays inside one fenced square in the centre of the band below
+the macro row, away from the macro buses at the channel mouths. The fence
+is sized for those cells at 55% density, 11.6% of the core against a limit
+of 12% (run record "Register-file fence round the whole module"). With
+only the flops fenced, every read-multiplexer input crossed the fence edge
+and the logic round it congested the routing. The drain, walker,
 field buffer and output stages sit in the east third below the keep-out.
 The APB bridge and the reset synchronizers sit at the south edge next to
 their pins.

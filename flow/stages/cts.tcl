@@ -91,6 +91,7 @@ foreach macro $macros {
   incr index
 }
 global_connect
+join_regfile_group
 detailed_placement
 
 # Constraints again with the tree built: the port budgets now count from

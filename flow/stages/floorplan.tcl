@@ -110,17 +110,15 @@ foreach row [$block getRows] {
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Fence the register-file flops and clock gates in one region, centred in x
-# and in the band below the macro row. The region holds them, as the scan
-# flops they become, at the placement density. The placer keeps every other
-# cell out of a fence, so a larger one (8% was tried) stays half empty, and
-# one that also holds the read multiplexers (10.6%) was placed so poorly
-# that legalization added 49% to the wire length.
+# Fence the register file, flops, clock gates and read and write logic, in
+# one region centred in x and in the band below the macro row. With only the
+# flops fenced, every read multiplexer input crossed the fence edge and the
+# logic round it overflowed global routing.
 set regfile {}
 set regfile_area 0.0
 foreach inst [$block getInsts] {
+  if {![string match "u_merge.u_regfile/*" [$inst getName]]} continue
   set master [$inst getMaster]
-  if {![string match "u_merge.u_regfile/*" [$inst getName]] || ![$master isSequential]} continue
   lappend regfile $inst
   set regfile_area [expr {$regfile_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match DFFHQN* [$master getName]]} {
@@ -128,10 +126,15 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $regfile]} {
-  error "floorplan: no register-file flops under u_merge.u_regfile"
+  error "floorplan: no cells under u_merge.u_regfile"
 }
+
+# Size the fence at 55%. Global placement counts the row gaps under the
+# keep-out (323 um2) as fixed cells inside the fence as well and raises the
+# fence's target density to its apparent fill (0.72 here), which spreads the
+# register file evenly over the whole square.
 set core_area [expr {$core_side * $core_side}]
-set region_area [expr {$regfile_area / 0.60}]
+set region_area [expr {$regfile_area / 0.55}]
 if {$region_area > 0.12 * $core_area} {
   error [format "floorplan: the register file needs %.1f%% of the core, over 12%%" [expr {100.0 * $region_area / $core_area}]]
 }
@@ -149,7 +152,7 @@ set group [odb::dbGroup_create $region regfile]
 foreach inst $regfile {
   $group addInst $inst
 }
-step [format "floorplan: register file, %d flops and gates of %.0f um2, in a %.1f um square (%.1f%% of the core) at (%.1f, %.1f)" \
+step [format "floorplan: register file, %d cells of %.0f um2, in a %.1f um square (%.1f%% of the core) at (%.1f, %.1f)" \
   [llength $regfile] $regfile_area $region_side [expr {100.0 * $region_area / $core_area}] $region_x $region_y]
 
 # Pins: streams in on the west, streams out on the east, APB, clocks, resets

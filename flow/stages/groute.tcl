@@ -10,12 +10,10 @@ read_db $out/cts.odb
 set block [ord::get_db_block]
 read_constraints
 
-# Every routing layer keeps a fifth of its tracks free for the detailed
-# router and M2 keeps 30%, for the pin access under the M1 and M2 rails.
-# With the platform's quarter and 40% on M2, the router took 130 rounds
-# round the register-file fence and still had overflow after 40 minutes.
-set_global_routing_layer_adjustment M2-M7 0.20
-set_global_routing_layer_adjustment M2 0.30
+# Every routing layer keeps a quarter of its tracks free for the detailed
+# router and M2 keeps 40%, for the pin access under the M1 and M2 rails.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.40
 set reports $out/reports
 file mkdir $reports
 
@@ -49,8 +47,8 @@ join_regfile_group
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_timing.rpt
 
-# Slew again on the rerouted nets: in route-3 the register-file outputs
-# that the router had taken round the congested ring kept 327 slew misses
+# Slew again on the rerouted nets. In route-3 the register-file outputs
+# that the router had taken round a congested ring kept 327 slew misses
 # after the first pass.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10

@@ -54,4 +54,22 @@ proc join_regfile_group {} {
     }
   }
   step "$joined new cells inside the register-file fence joined it"
+
+  # Pull members that cross the fence edge inside it. The detailed placer
+  # starts a member's site search at its own position and never enters the
+  # fence from outside: one such cell sends the whole group to its brick
+  # placer, which added 49% to the wire length.
+  set pulled 0
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set new_x [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$box getDX])}]
+    set new_y [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$box getDY])}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr pulled
+    }
+  }
+  step "$pulled register-file cells pulled inside the fence edge"
 }
