@@ -111,7 +111,7 @@ $(OUT)/eco.odb: $(OUT)/eco.inputs
 	$(OPENROAD) -log $(OUT)/logs/eco.log flow/stages/eco.tcl
 	ROUTE_SOURCE=eco_placed ROUTE_TARGET=eco $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/stages/route.tcl
 
-$(OUT)/final.inputs: $(OUT)/routed.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
+$(OUT)/final.inputs: $(OUT)/eco.odb flow/stages/setup.tcl flow/stages/final.tcl FORCE
 	$(stamp)
 
 $(OUT)/final.odb: $(OUT)/final.inputs

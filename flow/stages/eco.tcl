@@ -21,10 +21,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and capacitance, then both modes, on the extracted parasitics
-step "eco: repairing setup and hold"
+# Buffer each input port that still meets logic directly. Sign-off wants a
+# buffer behind every port, and the timing repairs keep one only where hold
+# needed it (23 APB, reset and ready inputs had none in route-5).
+step "eco: buffering input ports"
 global_route -start_incremental
 detailed_placement
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$buffered -net_name port_buffer_net_$buffered
+  incr buffered
+}
+step "eco: $buffered input ports buffered"
+
+# Repair slew and capacitance, then both modes, on the extracted parasitics
+step "eco: repairing setup and hold"
 repair_design
 repair_both
 

@@ -1,7 +1,7 @@
 # jxl_bsd fill and final database
 
 source flow/stages/setup.tcl
-read_db $out/routed.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows with decaps, then fillers
