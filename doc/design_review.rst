@@ -81,9 +81,10 @@ Plan review
        checks the spacing.
      - Placed timing at SS with the merge paths at non-negative slack
        (recorded in ``runs/``). The assertion is active in every bench run.
-       Routed: the read path has +57.2 ps at SS and the register-file
-       write enables -27.3 ps (run record "Scan chains, clock trees and
-       routing"), open.
+       Routed (route-5): the read path has +67.4 ps at SS and the
+       register-file write enables +48.6 ps, and the ECO of route-5 passes
+       sign-off with +48.7 ps (run record "Register-file fence round the
+       whole module").
    * - 8
      - The west third of the band below the macros held the lanes, tables
        and field buffer, 55 to 67% local density against a 33% average.
@@ -91,15 +92,16 @@ Plan review
      - The field buffer sits in the east third beside the walker, and the
        lanes fetch each region's step ahead over a registered path.
      - Local density of the west third from the first placed run, recorded
-       in ``runs/``. Routed: 45.8% (run record "Scan chains, clock trees
-       and routing").
+       in ``runs/``. Routed: 52.2% in route-5 (run record "Register-file
+       fence round the whole module").
    * - 9
      - IR drop judged at the typical corner passes a macro drop that fails
        at 0.63 V.
      - moderate
      - IR drop is judged at the slow corner with 3 mW for each macro.
-     - Sign-off IR drop at SS on the routed design: 1.16% (run record
-       "Scan chains, clock trees and routing").
+     - Sign-off IR drop at SS on the routed design: 1.20% on VDD in the
+       ECO of route-5 (run record "Register-file fence round the whole
+       module").
    * - 10
      - At six lanes a layer ends in lane 3 of its last beat, so one beat
        carries two layers under one ``tuser`` and ``tlast``.

@@ -17,3 +17,7 @@ trial-P1,07_closure,718e298,3,global route,63476,,-9.5,-9.5,-110.9,0,,31371,rout
 trial-P3,07_closure,718e298,3,global route,63476,,-107.1,-2568.4,-82.4,0,,31371,fence at 40% density; figures before repair; wire length 615.6 mm against 588.7; stopped
 trial-P4,07_closure,718e298,3,global placement,63476,,,,,,,31371,routability-driven placement with the router's track adjustments; GPL-0089 target not reached
 route-4,07_closure,718e298,3,detailed route,63428,,-34.3,-172.7,-12.1,0,,31371,commit acf50c8; ROMs mapped to logic; 20% and 30% on M2 kept free; figures at global route; detailed route stopped after iteration 9 with 283 markers
+trial-F1,08_whole_module_fence,718e298,3,global route,63428,,34.0,0,15.0,0,,31371,whole register file fenced at 55% (11.6% of the core) and 25% track reserve; 3 overflow rounds in 31 s
+trial-F2,08_whole_module_fence,718e298,3,placement,63428,,16.9,0,,,,31371,same fence at 2:1; legalization +53%; stopped
+route-5,08_whole_module_fence,718e298,3,sign-off,63428,68929,48.6,0,9.5,0,0,31371,commit e874a23; routed clean in 8 iterations; 2 slew pins and 23 unbuffered input ports left
+eco-3,08_whole_module_fence,718e298,3,sign-off,63428,,48.7,0,14.3,0,0,31371,commit e8f2cd4; 24 input ports buffered and 156 repair buffers; rerouted clean; SIGNOFF PASS

@@ -9,16 +9,10 @@ six `fakeram_256x128` tile-buffer macros.
 
 ![Routed jxl_bsd](runs/images/routed.png)
 
-The design is **not signed off**. The flow runs from RTL to a routed,
-filled GDS. The last complete sign-off run is route-3 (the routed database
-of commit 13b3ef3 with the SDC of commit 70ec25b). It leaves setup, hold,
-slew, clock slew and the register match to the RTL open, and each stands
-in `signoff/pending` with its figure. Since then synthesis, the clock
-tree, the repair steps and global routing have changed for those items
-(run record "Timing closure and the register match"). Run route-4,
-the first with those changes, passed global route, but its detailed
-routing had not converged when this pass ended, so no sign-off figure
-exists for the changes yet.
+The design is **signed off**: `signoff run` gave SIGNOFF PASS in both
+modes at SS, TT and FF on the GDS of run eco-3, the ECO of route-5 (flow of
+commit e8f2cd4), with setup +48.7 ps and hold +14.3 ps (run record
+"Register-file fence round the whole module"). `signoff/pending` is empty.
 
 The RTL is frozen at commit 718e298 (see Status).
 
@@ -26,30 +20,29 @@ The RTL is frozen at commit 718e298 (see Status).
 
 Figures come from the runs named in the last column: commits for the
 `signoff` bench, coverage and mutant runs, and the rows of `runs/runs.csv`
-for the flow. route-2 is the routed database of commit 13b3ef3, judged by
-`signoff run` in both modes at SS, TT and FF, and route-3 the same
-database judged again with the SDC of commit 70ec25b (run record "Scan
-chains, clock trees and routing").
+for the flow. eco-3 is the ECO database of route-5, judged by `signoff run`
+in both modes at SS, TT and FF; route-5 is the routed database before the
+ECO.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, bit-exact against the model | all runs pass | 11 of 11 pass | bench at 713f430 |
 | tile throughput (`bench_tile_cycles`) | at most 16,339 cycles | 14,211 | bench at 713f430 |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | route-2 |
-| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | route-2 |
-| setup slack, routed, func | 0 ps | -27.3 ps at SS (3 endpoints), TNS -32.4 ps | route-2 |
-| hold slack, routed, func and shift | 0 ps | -31.4 ps at FF (5 endpoints) | route-2 |
-| slew, capacitance | Liberty limits | 459 pins over 320 ps at SS, 1 over capacitance | route-2 |
-| clock-pin slew at TT | at most 60 ps | 86.0 ps on 12 pins | route-2 |
-| port registers from the mean clock arrival | within 30 ps | 19.0 ps | route-2 |
-| cells | plan about 48,000 placed | 63,476 synthesized, 69,206 routed without fill | route-2 |
-| SLVT share of cells | at most 35% | 14.1% | route-2, `check_final.tcl` |
-| starting utilization, square outline | 52% | 51.6%, 177.12 um core in a 181.44 um die | route-2 |
-| register-file region | at most 12% of the core | 3.1% | route-2, `check_final.tcl` |
-| north-east keep-out clean | no cell, no wire below M6 | clean | route-2, `check_final.tcl` |
-| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.16% | route-2 |
-| DRC, LVS, antennas | clean | clean | route-2 |
-| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,095 at most, chain 8 on pclk; all shift | route-2, `scan_shift.sh` |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | eco-3 |
+| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | eco-3 |
+| setup slack, routed, func | 0 ps | +48.7 ps at SS | eco-3 |
+| hold slack, routed, func and shift | 0 ps | +14.3 ps | eco-3 |
+| slew, capacitance | Liberty limits | none over | eco-3 |
+| clock-pin slew at TT | at most 60 ps | 38.0 ps | route-5 |
+| port registers from the mean clock arrival | within 30 ps | 6.1 ps at SS | route-5, `check_clocks.tcl` |
+| cells | plan about 48,000 placed | 63,428 synthesized, 68,929 routed without taps and fill | route-5 |
+| SLVT share of cells | at most 35% | 14.5% | route-5, `check_final.tcl` |
+| starting utilization, square outline | 52% | 51.5%, 177.12 um core in a 181.44 um die | route-5 |
+| register-file region | at most 12% of the core | 11.6% (the whole module) | route-5, `check_final.tcl` |
+| north-east keep-out clean | no cell, no wire below M6 | clean | route-5, `check_final.tcl` |
+| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.20% (VDD), 0.76% (VSS) | eco-3 |
+| DRC, LVS, antennas | clean | clean | eco-3 |
+| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,091 at most, chain 8 on pclk; all shift | route-5, `scan_shift.sh` |
 | four-state check after reset | no unknown control output | pass | `scripts/fourstate.sh` at 713f430 |
 
 ## Using the repository
@@ -84,13 +77,11 @@ the flow's logs. Other targets:
 | `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
 | `python3 scripts/guide_map.py GUIDES DIE_DBU OUT.png` | map of global-route usage from a guide file (`build/flow/jxl_bsd/route.guide`, die 181440) |
 
-A full `make signoff` took about two and a half hours on 10 to 12
-threads in route-2, most of it in detailed routing (58 minutes). In
-route-4 detailed routing was stopped after almost three hours with 283
-markers left (run record "Timing closure and the register match"). The ECO stage
-(`make eco`) repairs the routed database on extracted parasitics and
-routes it again in a session of its own. It stays apart from the chain
-until a rerouted database of it passes sign-off's routing and DRC checks.
+In route-5 and eco-3, at 14 threads, detailed routing took 48 minutes
+(peak 29 GB) and the ECO's reroute about 50, and `signoff run` about ten.
+The ECO stage (`make eco`) buffers unbuffered input ports, repairs the
+routed database on extracted parasitics and routes it again in a session
+of its own. The final database and the GDS are built from it.
 
 ## Layout of the repository
 
@@ -118,15 +109,9 @@ widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
 branches and runs in CI. From here on an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Open, each listed in `signoff/pending` with its route-3 figure: setup and
-hold, slew on register-file outputs, clock-pin slew on one leaf, and the
-register match to the RTL. Each has a fix in the flow that no routed
-database has yet been judged with: scan-in isolation in the hold repair,
-a 20 ps setup margin, an own leaf buffer for each macro, a second slew
-repair at global route, and synthesis that maps case-function ROMs to
-logic (a trial `rtl` check on that synthesis matched every register).
-The congestion round the register-file fence is the main open problem of
-the layout: it detours nets at global route and slows detailed routing.
+Open: none in `signoff/pending`. The project's own checks and the
+hand-off views were last run on the final database of route-5, not on
+that of eco-3 (run record "Register-file fence round the whole module").
 The synthesized cell count is well above the plan's estimate of 48,000
 because the cost register file and the field buffer are larger than
 budgeted.
