@@ -168,6 +168,8 @@ enables +48.6 ps. The west third of the band below the macro row held
 cells on 52.2% of its area (``check_final.tcl``). The project's own
 checks passed on route-5's final database (SLVT 14.5%, register-file
 region 11.6%, keep-out clean, nine chains flushed by the scan-shift
-simulation, four-state check). On the ECO's final database they had not
-been rerun when this record was written, and the hand-off views were not
-rebuilt.
+simulation, four-state check). ``make own-checks`` on the ECO's final
+database passed as well (SLVT 14.4% of 69,109 cells, register-file
+region 11.6%, keep-out clean, port registers within 6.1 ps of the mean
+arrival at SS, nine of nine chains shift, no unknown control output after
+reset).

@@ -36,14 +36,14 @@ ECO.
 | clock-pin slew at TT | at most 60 ps | 38.0 ps | route-5 |
 | port registers from the mean clock arrival | within 30 ps | 6.1 ps at SS | route-5, `check_clocks.tcl` |
 | cells | plan about 48,000 placed | 63,428 synthesized, 68,929 routed without taps and fill | route-5 |
-| SLVT share of cells | at most 35% | 14.5% | route-5, `check_final.tcl` |
+| SLVT share of cells | at most 35% | 14.4% | eco-3, `check_final.tcl` |
 | starting utilization, square outline | 52% | 51.5%, 177.12 um core in a 181.44 um die | route-5 |
-| register-file region | at most 12% of the core | 11.6% (the whole module) | route-5, `check_final.tcl` |
-| north-east keep-out clean | no cell, no wire below M6 | clean | route-5, `check_final.tcl` |
+| register-file region | at most 12% of the core | 11.6% (the whole module) | eco-3, `check_final.tcl` |
+| north-east keep-out clean | no cell, no wire below M6 | clean | eco-3, `check_final.tcl` |
 | static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.20% (VDD), 0.76% (VSS) | eco-3 |
 | DRC, LVS, antennas | clean | clean | eco-3 |
-| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,091 at most, chain 8 on pclk; all shift | route-5, `scan_shift.sh` |
-| four-state check after reset | no unknown control output | pass | `scripts/fourstate.sh` at 713f430 |
+| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,091 at most, chain 8 on pclk; all shift | eco-3, `scan_shift.sh` |
+| four-state check after reset | no unknown control output | pass | eco-3, `scripts/fourstate.sh` |
 
 ## Using the repository
 
@@ -109,9 +109,8 @@ widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
 branches and runs in CI. From here on an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Open: none in `signoff/pending`. The project's own checks and the
-hand-off views were last run on the final database of route-5, not on
-that of eco-3 (run record "Register-file fence round the whole module").
+Open: none in `signoff/pending`. The project's own checks passed on the
+final database of eco-3 (`make own-checks`).
 The synthesized cell count is well above the plan's estimate of 48,000
 because the cost register file and the field buffer are larger than
 budgeted.
