@@ -34,7 +34,7 @@ ECO.
 | hold slack, routed, func and shift | 0 ps | +14.3 ps | eco-3 |
 | slew, capacitance | Liberty limits | none over | eco-3 |
 | clock-pin slew at TT | at most 60 ps | 38.0 ps | route-5 |
-| port registers from the mean clock arrival | within 30 ps | 6.1 ps at SS | route-5, `check_clocks.tcl` |
+| port registers from the mean clock arrival | within 30 ps | 6.1 ps at SS | eco-3, `check_clocks.tcl` |
 | cells | plan about 48,000 placed | 63,428 synthesized, 68,929 routed without taps and fill | route-5 |
 | SLVT share of cells | at most 35% | 14.4% | eco-3, `check_final.tcl` |
 | starting utilization, square outline | 52% | 51.5%, 177.12 um core in a 181.44 um die | route-5 |
