@@ -165,8 +165,10 @@ early: $(OUT)/placed.odb
 # The whole sign-off: every stage to GDS, the command, then the project's
 # own checks of what the command does not measure. Each own check runs even
 # when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to the run record
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/final.gds
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jxl_bsd; status=$$?; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jxl_bsd $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
