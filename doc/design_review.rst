@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who got only the requirements and the plan. A second reading of the plan
-and the requirements added six cases later (rows R1 to R6). Each row gives
+The plan was read in three independent reviews before design work, each
+given only the requirements and the plan. A second reading of the plan and
+the requirements added six cases later (rows R1 to R6). Each row gives
 the failing case, its severity, the fix in the specification and the test
 or run that covers it. Bench runs are named by their ``+test`` argument.
 
