@@ -52,3 +52,50 @@ reason = "the four-phase request and acknowledge flags and the clk reset state, 
 scheme = "qualified"
 from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_apb_bridge.request_strobe", "u_registers.response_data"]
 reason = "held access and read data, stable from before the flag is raised until it is acknowledged, and read only under the synchronized flag"
+
+# Plan review fixes, each undone
+[[fault]]
+patch = "tests/faults/early_coef_ready.patch"
+fails = "bench:run/test=flat"
+
+[[fault]]
+patch = "tests/faults/early_field_refill.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/mid_tile_commit.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+patch = "tests/faults/layer_survives_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+[[fault]]
+patch = "tests/faults/registered_wc_ready.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/reset_read_data.patch"
+fails = "bench:run/test=reset_min"
+
+# Second reading fixes, each undone
+[[fault]]
+patch = "tests/faults/tile_before_field.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/greedy_partition.patch"
+fails = "bench:run/test=partition"
+
+# Saturation and workload both pass with this fault, and only partition catches it
+[[fault]]
+patch = "tests/faults/truncated_distortion.patch"
+fails = "bench:run/test=partition"
+
+[[fault]]
+patch = "tests/faults/buffer_order_drain.patch"
+fails = "bench:run/test=partition"
+
+[[fault]]
+patch = "tests/faults/idle_commit_missed.patch"
+fails = "bench:run/test=idle_commit"
