@@ -200,3 +200,44 @@ as the rows above.
      - The scan stage's own count, which stops the flow over 1,200, the
        chain check of the final database and the scan-shift simulation
        (run record "Scan chains, clock trees and routing").
+
+Planted faults
+--------------
+
+Each fix above that the bench covers is also undone on purpose, one at a
+time, by a patch in ``tests/faults/``. The ``faults`` check of ``signoff``
+plants each patch in a copy of the project and requires the named bench run
+to fail with it while it passes on the clean RTL. All eleven were caught in
+the run of the faults check at commit f47674d (``--only faults``, 189 s).
+
+===  ==========================  =====================  ===========================================
+row  patch                       run that fails         first failure
+===  ==========================  =====================  ===========================================
+1    ``early_coef_ready``        ``flat``               ``wc_`` word mismatch
+2    ``early_field_refill``      ``backpressure``       step of tile 2 accepted before tile 0's
+                                                        ``dec_tlast``
+3    ``mid_tile_commit``         ``tables``             ``CTRL.COMMIT`` read 0 in mid-tile
+4    ``layer_survives_reset``    ``reset_clk``          error status after reset, wrong decisions
+5    ``registered_wc_ready``     ``backpressure``       ``wc_`` word changed before it moved
+6    ``reset_read_data``         ``reset_min``          read during reset returned zero
+R2   ``tile_before_field``       ``backpressure``       field-bank assertion in the RTL
+R3   ``greedy_partition``        ``partition``          ``wc_`` and decision mismatches
+R4   ``truncated_distortion``    ``partition``          ``wc_`` and decision mismatches
+R5   ``buffer_order_drain``      ``partition``          ``wc_`` word mismatch
+R6   ``idle_commit_missed``      ``idle_commit``        ``CTRL.COMMIT`` still 1 after 1,000 polls
+===  ==========================  =====================  ===========================================
+
+These runs showed three weaknesses of the bench, which stay open:
+
+* R4 is caught only by ``partition``. With each distortion term truncated
+  before the region sum, ``saturation`` and ``workload`` still pass,
+  because their distortions are large enough that the lost fraction never
+  changes a decision.
+* R2 is caught by the field buffer's own assertion, which stops the run
+  before the bench's check of the field order is reached.
+* Row 4's fault leaves a register without reset. The runs other than
+  ``reset_clk`` pass because Verilator starts every register at zero.
+
+Rows 7 to 10 and R1 are covered by layout runs or by the model, and have
+no planted fault. Undoing R1 would need a step fetch for each position,
+which is a redesign rather than a patch.
