@@ -207,8 +207,8 @@ Planted faults
 Each fix above that the bench covers is also undone on purpose, one at a
 time, by a patch in ``tests/faults/``. The ``faults`` check of ``signoff``
 plants each patch in a copy of the project and requires the named bench run
-to fail with it while it passes on the clean RTL. All eleven were caught in
-the run of the faults check at commit f47674d (``--only faults``, 189 s).
+to fail with it while it passes on the clean RTL. All eleven were caught by
+``signoff run --only faults`` on the patches of commit f47674d.
 
 ===  ==========================  =====================  ===========================================
 row  patch                       run that fails         first failure
