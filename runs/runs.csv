@@ -21,3 +21,4 @@ trial-F1,08_whole_module_fence,718e298,3,global route,63428,,34.0,0,15.0,0,,3137
 trial-F2,08_whole_module_fence,718e298,3,placement,63428,,16.9,0,,,,31371,same fence at 2:1; legalization +53%; stopped
 route-5,08_whole_module_fence,718e298,3,sign-off,63428,68929,48.6,0,9.5,0,0,31371,commit e874a23; routed clean in 8 iterations; 2 slew pins and 23 unbuffered input ports left
 eco-3,08_whole_module_fence,718e298,3,sign-off,63428,,48.7,0,14.3,0,0,31371,commit e8f2cd4; 24 input ports buffered and 156 repair buffers; rerouted clean; SIGNOFF PASS
+clean-1,09_clean_checkout,718e298,3,sign-off,63428,,48.7,0,14.3,0,0,31371,commit 067cd2c from a clean clone by make signoff; same databases as eco-3; SIGNOFF PASS and own checks pass

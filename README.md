@@ -9,10 +9,15 @@ six `fakeram_256x128` tile-buffer macros.
 
 ![Routed jxl_bsd](runs/images/routed.png)
 
-The design is **signed off**: `signoff run` gave SIGNOFF PASS in both
-modes at SS, TT and FF on the GDS of run eco-3, the ECO of route-5 (flow of
-commit e8f2cd4), with setup +48.7 ps and hold +14.3 ps (run record
-"Register-file fence round the whole module"). `signoff/pending` is empty.
+The design is **signed off**. `make signoff` on a clean checkout of commit
+067cd2c rebuilt every stage from the RTL to the GDS, ECO included, and
+`signoff run` gave SIGNOFF PASS in both modes at SS, TT and FF, with setup
++48.7 ps and hold +14.3 ps. The project's own checks passed in the same
+run (run clean-1, run record "Clean-checkout build and sign-off"). Its
+databases are identical to those of eco-3, the ECO of route-5, and
+`signoff run --release` on them at commit d7a50c6 passed every check,
+including the specification lock and the planted faults (run release-1 in
+the same record). `signoff/pending` is empty.
 
 The RTL is frozen at commit 718e298 (see Status).
 
@@ -29,6 +34,7 @@ ECO.
 | bench, bit-exact against the model | all runs pass | 11 of 11 pass | bench at 713f430 |
 | tile throughput (`bench_tile_cycles`) | at most 16,339 cycles | 14,211 | bench at 713f430 |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | eco-3 |
+| design review fixes undone by a planted fault | each caught by its bench run | 11 of 11 | release-1 |
 | line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | eco-3 |
 | setup slack, routed, func | 0 ps | +48.7 ps at SS | eco-3 |
 | hold slack, routed, func and shift | 0 ps | +14.3 ps | eco-3 |
@@ -65,7 +71,7 @@ the flow's logs. Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make own-checks` | `check-final`, `check-clocks`, the scan-shift simulation and the four-state check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin list in `build/handoff/` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -77,8 +83,9 @@ the flow's logs. Other targets:
 | `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
 | `python3 scripts/guide_map.py GUIDES DIE_DBU OUT.png` | map of global-route usage from a guide file (`build/flow/jxl_bsd/route.guide`, die 181440) |
 
-In route-5 and eco-3, at 14 threads, detailed routing took 48 minutes
-(peak 29 GB) and the ECO's reroute about 50, and `signoff run` about ten.
+In clean-1, at 14 threads, `make signoff` took 2 h 32 min from an empty
+build folder (peak 29.8 GB in detailed routing). Detailed routing took 55
+minutes, the ECO's reroute 50 and `signoff run` ten.
 The ECO stage (`make eco`) buffers unbuffered input ports, repairs the
 routed database on extracted parasitics and routes it again in a session
 of its own. The final database and the GDS are built from it.
@@ -109,8 +116,17 @@ widened to nine chains. Coverage stands at 99.1% of lines and 99.2% of
 branches and runs in CI. From here on an RTL change needs a reason from a
 report, a review row or a failing test.
 
-Open: none in `signoff/pending`. The project's own checks passed on the
-final database of eco-3 (`make own-checks`).
+Open: none in `signoff/pending`. The project's own checks passed in
+clean-1 (`make signoff` runs them after `signoff run`).
+
+The planted faults of the design review (`tests/faults/`, one for each
+fix that the bench covers) showed three weaknesses of the bench, which
+stay open. Truncating each distortion term before the region sum (review
+row R4) is caught only by `partition`, not by `saturation` or `workload`.
+The fault of row R2 is caught by an RTL assertion before the bench's own
+field check is reached. The fault of row 4, a register left without reset,
+passes every run but `reset_clk` because Verilator starts registers at
+zero. The design review's section "Planted faults" lists every fault.
 The synthesized cell count is well above the plan's estimate of 48,000
 because the cost register file and the field buffer are larger than
 budgeted.
