@@ -19,8 +19,9 @@ Result
 memory was 29.8 GB in detailed routing. ``make handoff`` then took 2 min 38 s.
 The run repeated eco-3 exactly. The synthesized netlist differs from
 route-5's only in the source paths of its attributes. The routed, ECO and
-final databases and the final DEF have the same checksums as eco-3's, and
-the GDS differs only in its time stamps. The sign-off figures written to
+final databases and the final DEF have the same checksums as eco-3's. The
+two GDS files have the same size, and the 1,026 bytes that differ all lie
+in the date fields of the library and structure headers (171 records). The sign-off figures written to
 the run table equal eco-3's::
 
   figures: bench_tile_cycles=14211 synth_cells=63428 die_area_um2=32920 core_area_um2=31371
