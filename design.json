@@ -68,6 +68,7 @@
       "+test=tables",
       "+test=idle_commit",
       "+test=saturation",
+      "+test=fractions",
       "+test=errors",
       "+test=reset_clk",
       "+test=reset_apb",

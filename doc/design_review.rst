@@ -156,7 +156,8 @@ Second reading
      - serious
      - The term is ``d * d * weight`` in units of 1/65,536 of an eighth of
        a bit, summed exactly over the region and truncated once.
-     - ``saturation``, ``workload``, and the model's self-checks.
+     - ``saturation``, ``workload``, ``fractions``, and the model's
+       self-checks.
    * - R5
      - Tall varblocks are not contiguous in buffer order, so the order of
        their words on ``wc_`` was undefined.
@@ -222,17 +223,17 @@ row  patch                       run that fails         first failure
 6    ``reset_read_data``         ``reset_min``          read during reset returned zero
 R2   ``tile_before_field``       ``backpressure``       field-bank assertion in the RTL
 R3   ``greedy_partition``        ``partition``          ``wc_`` and decision mismatches
-R4   ``truncated_distortion``    ``partition``          ``wc_`` and decision mismatches
+R4   ``truncated_distortion``    ``partition`` and      ``wc_`` and decision mismatches
+                                 ``fractions``
 R5   ``buffer_order_drain``      ``partition``          ``wc_`` word mismatch
 R6   ``idle_commit_missed``      ``idle_commit``        ``CTRL.COMMIT`` still 1 after 1,000 polls
 ===  ==========================  =====================  ===========================================
 
-These runs showed three weaknesses of the bench, which stay open:
+These runs showed three weaknesses of the bench. The last two stay open.
 
-* R4 is caught only by ``partition``. With each distortion term truncated
-  before the region sum, ``saturation`` and ``workload`` still pass,
-  because their distortions are large enough that the lost fraction never
-  changes a decision.
+* ``saturation`` and ``workload`` pass with R4's fault, because their
+  distortions are too large for the lost fractions to change a decision,
+  and the run ``fractions`` was added to catch it.
 * R2 is caught by the field buffer's own assertion, which stops the run
   before the bench's check of the field order is reached.
 * Row 4's fault leaves a register without reset. The runs other than

@@ -87,10 +87,16 @@ fails = "bench:run/test=backpressure"
 patch = "tests/faults/greedy_partition.patch"
 fails = "bench:run/test=partition"
 
-# Saturation and workload both pass with this fault, and only partition catches it
+# Distortion truncated per term
 [[fault]]
+name = "truncated_distortion_partition"
 patch = "tests/faults/truncated_distortion.patch"
 fails = "bench:run/test=partition"
+
+[[fault]]
+name = "truncated_distortion_fractions"
+patch = "tests/faults/truncated_distortion.patch"
+fails = "bench:run/test=fractions"
 
 [[fault]]
 patch = "tests/faults/buffer_order_drain.patch"

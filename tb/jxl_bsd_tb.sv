@@ -993,6 +993,9 @@ module jxl_bsd_tb;
     end else if (test_name == "saturation") begin
       coef_gap_pct = 3;
       wc_ready_pct = 80;
+    end else if (test_name == "fractions") begin
+      coef_gap_pct = 4;
+      dec_ready_pct = 85;
     end else if (test_name == "errors") begin
       coef_gap_pct = 5;
       qf_gap_pct = 5;
