@@ -208,8 +208,9 @@ Planted faults
 Each fix above that the bench covers is also undone on purpose, one at a
 time, by a patch in ``tests/faults/``. The ``faults`` check of ``signoff``
 plants each patch in a copy of the project and requires the named bench run
-to fail with it while it passes on the clean RTL. All eleven were caught by
-``signoff run --only faults`` on the patches of commit f47674d.
+to fail with it while it passes on the clean RTL. Every patch was caught by
+``signoff run --only faults``, and R4's patch by two runs (see the run
+record "Clean-checkout build and sign-off", release-2).
 
 ===  ==========================  =====================  ===========================================
 row  patch                       run that fails         first failure

@@ -120,10 +120,11 @@ Open: none in `signoff/pending`. The project's own checks passed in
 clean-1 (`make signoff` runs them after `signoff run`).
 
 The planted faults of the design review (`tests/faults/`, one for each
-fix that the bench covers) showed three weaknesses of the bench, which
-stay open. Truncating each distortion term before the region sum (review
-row R4) is caught only by `partition`, not by `saturation` or `workload`.
-The fault of row R2 is caught by an RTL assertion before the bench's own
+fix that the bench covers) showed three weaknesses of the bench.
+Truncating each distortion term before the region sum (review row R4) was
+caught only by `partition`, not by `saturation` or `workload`, so the run
+`fractions` was added, which fails on it too. Two stay open. The fault of
+row R2 is caught by an RTL assertion before the bench's own
 field check is reached. The fault of row 4, a register left without reset,
 passes every run but `reset_clk` because Verilator starts registers at
 zero. The design review's section "Planted faults" lists every fault.
