@@ -210,7 +210,7 @@ time, by a patch in ``tests/faults/``. The ``faults`` check of ``signoff``
 plants each patch in a copy of the project and requires the named bench run
 to fail with it while it passes on the clean RTL. Every patch was caught by
 ``signoff run --only faults``, and R4's patch by two runs (see the run
-record "Clean-checkout build and sign-off", release-2).
+record "Clean-checkout build and sign-off", run release-2).
 
 ===  ==========================  =====================  ===========================================
 row  patch                       run that fails         first failure

@@ -81,3 +81,40 @@ has the same checksum as clean-1's. It took 12 min::
 The four N/A checks have nothing to judge in this block. It has no frozen
 ECO configuration, no antenna rules in the kit, no committed view to
 rebuild and no hardened sub-block.
+
+Release-2 after the fractions run
+---------------------------------
+
+The planted faults showed that truncating each distortion term before the
+region sum (design review row R4) passed ``saturation`` and ``workload``
+and failed only ``partition``. The bench run ``fractions`` was added for it
+at commit 9d35c50. It prices three tiles whose distortion terms are mostly
+below one unit and whose tilings differ by one unit, so that the fault
+changes 44 of the case's 63 square decisions in the model. The RTL did not
+change, and neither did the layout.
+
+Release-2 is ``signoff run --release -j 14`` at commit f573b2a on the same
+database. It took 13 min::
+
+  PASS  bench        16 of 16 items passed, 67 s
+  PASS  gatesim      24 of 24 items passed, 413 s
+  PASS  mutants      2 of 2 items passed, 548 s
+  PASS  faults       12 of 12 items passed, 117 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jxl_bsd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+==========================  ==============  ==============
+figure                      release-1       release-2
+==========================  ==============  ==============
+bench runs                  11 of 11        12 of 12
+line coverage               99.1%           99.1%
+branch coverage             99.2%           99.2%
+mutants caught, all         27 of 30        27 of 30
+mutants caught, control     20 of 20        20 of 20
+planted faults caught       11 of 11        12 of 12
+setup and hold slack        +48.7, +14.3    +48.7, +14.3
+==========================  ==============  ==============
+
+The three surviving mutants are the same as before (field-buffer bank
+select, a clock-gate inversion and a merge state bit). The new run did
+not catch any of them.

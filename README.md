@@ -15,8 +15,8 @@ The design is **signed off**. `make signoff` on a clean checkout of commit
 +48.7 ps and hold +14.3 ps. The project's own checks passed in the same
 run (run clean-1, run record "Clean-checkout build and sign-off"). Its
 databases are identical to those of eco-3, the ECO of route-5, and
-`signoff run --release` on them at commit d7a50c6 passed every check,
-including the specification lock and the planted faults (run release-1 in
+`signoff run --release` on them at commit f573b2a passed every check,
+including the specification lock and the planted faults (run release-2 in
 the same record). `signoff/pending` is empty.
 
 The RTL is frozen at commit 718e298 (see Status).
@@ -31,11 +31,11 @@ ECO.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, bit-exact against the model | all runs pass | 11 of 11 pass | bench at 713f430 |
+| bench, bit-exact against the model | all runs pass | 12 of 12 pass | release-2 |
 | tile throughput (`bench_tile_cycles`) | at most 16,339 cycles | 14,211 | bench at 713f430 |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | eco-3 |
-| design review fixes undone by a planted fault | each caught by its bench run | 11 of 11 | release-1 |
-| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | eco-3 |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | release-2 |
+| design review fixes undone by a planted fault | each caught by its bench run | 12 of 12 (11 patches) | release-2 |
+| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | release-2 |
 | setup slack, routed, func | 0 ps | +48.7 ps at SS | eco-3 |
 | hold slack, routed, func and shift | 0 ps | +14.3 ps | eco-3 |
 | slew, capacitance | Liberty limits | none over | eco-3 |
@@ -107,7 +107,7 @@ of its own. The final database and the GDS are built from it.
 
 Closed: the specification, interface and design review; the reference
 model at 3 to 6 lanes; the full-size RTL at `LANES` = 3; the self-checking
-bench with eleven runs; the flow from RTL through scan stitching, clock
+bench with twelve runs; the flow from RTL through scan stitching, clock
 trees, routing and fill to GDS; the hand-off views; the project's own
 checks.
 
