@@ -23,11 +23,12 @@ The RTL is frozen at commit 718e298 (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column: commits for the
-`signoff` bench, coverage and mutant runs, and the rows of `runs/runs.csv`
-for the flow. eco-3 is the ECO database of route-5, judged by `signoff run`
-in both modes at SS, TT and FF; route-5 is the routed database before the
-ECO.
+Figures come from the runs named in the last column: a commit for an
+early bench run, the rows of `runs/runs.csv` for the flow, and release-2,
+the `signoff run --release` at commit f573b2a. eco-3 is the ECO database
+of route-5, judged by `signoff run` in both modes at SS, TT and FF, and
+route-5 is the routed database before the ECO. Run clean-1 rebuilt eco-3's
+databases exactly from a clean checkout, so its figures are eco-3's.
 
 | target | limit | measured | run |
 |---|---|---|---|
