@@ -76,9 +76,13 @@ Plan review
      - Register-file read, four-operand sum, compare, select and write in
        one cycle take about 1,045 ps at SS against 895 ps available.
      - serious
-     - Reads and sums go in the cycle before the compare, and the write
-       follows it. Merges are at least ten cycles apart, and an assertion
-       checks the spacing.
+     - Superseded by the merge unit review below. This fix spread one
+       square's decision over up to seven states and let merges be at least
+       ten cycles apart, which eased requirement 6. The reworked merge unit
+       keeps the read and the write out of the loop but closes the bypass,
+       add, compare and select in one cycle. Until then, reads and sums
+       went in the cycle before the compare, the write followed it, and an
+       assertion checked the spacing.
      - Placed timing at SS with the merge paths at non-negative slack
        (recorded in ``runs/``). The assertion is active in every bench run.
        Routed (route-5): the read path has +67.4 ps at SS and the
@@ -201,6 +205,69 @@ as the rows above.
      - The scan stage's own count, which stops the flow over 1,200, the
        chain check of the final database and the scan-shift simulation
        (run record "Scan chains, clock trees and routing").
+
+Merge unit review
+-----------------
+
+The merge unit was reworked so that its loop closes in one cycle, as
+requirement 6 fixes it (specification, section "Merge unit"). Before the
+RTL changed, the new section was read by a reviewer who had no part in
+the design and was given only the requirements and the specification's
+sections "Tiles, positions and types", "Decision rule" and "Merge unit".
+The draft then took the compare from the prefix tree's carry alone and
+named no storage for the values that later merges use. The fixes are in
+the section as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``c0 .. c3`` = 600,000 and every rectangle cost 1,048,575. Every
+       sum overflows, the carry compare lets each rectangle win against
+       ``S`` = 1,048,575, and the tall partition is taken. The rule lets
+       nothing win, and the tie takes the wide partition.
+     - serious
+     - ``win`` is the compare ANDed with ``K`` below the maximum, decoded
+       from the candidate register outside the loop.
+     - ``bypass`` (saturated squares with every rectangle at the maximum).
+   * - M2
+     - ``A`` = 524,288, ``P`` = 1, ``K`` = 0. The carry-save row's top
+       column carries into 2^20, which a 20-bit tree over the two vectors
+       does not see, so the candidate loses.
+     - moderate
+     - The compare is the top column's carry ORed with the tree's carry
+       out.
+     - ``bypass`` (partition sums that carry out of bit 19).
+   * - M3
+     - ``g0``, ``PT``, ``h0``, ``T1`` and the five win flags are needed
+       after the merge register has been overwritten, and the draft kept
+       none of them.
+     - moderate
+     - The partner operand loads ``g0`` and ``h0`` from the merge
+       register, a partition register keeps ``PT``, ``T1`` stays in the
+       captured cost, and each win has its own flag.
+     - Every bench run that decides rectangles.
+   * - M4
+     - The wide layer is copied into the draining buffer while the
+       previous tile may still be draining, with no path that holds off
+       costs.
+     - none
+     - No change. The gap after layer 0 holds ``coef_tready`` low until
+       the drain has read the previous tile's last word (specification,
+       section "Layer and tile gaps"), so no wide copy meets an undrained
+       word. The reviewer was not given that section.
+     - ``backpressure`` (``wc_tready`` low at every tile start).
+
+The reviewer also recomputed the 42 bypassed merges a tile, the cost
+spacing and the loop's delay at SS (about 420 ps) and found no fault in
+them, nor in ties between the partitions or between a square and its
+best tiling.
 
 Planted faults
 --------------

@@ -138,6 +138,109 @@ Every replacement therefore happens only when the larger transform costs
 strictly less than the best tiling of its parts that the block has priced.
 A wide and a tall rectangle never both win in one square.
 
+Merge unit
+----------
+
+The merge unit applies the decision rule as the block costs arrive from
+the accumulators, one cost at a time and in layer order. Every decision
+is a merge, one operation of the form::
+
+    S = sat(A + P)
+    win = K < S
+    R = K if win, else S
+
+``A`` is the base, ``P`` the presummed cost of the base's partners and
+``K`` the candidate. ``R`` and ``win`` are registered at the end of the
+cycle in the merge register. ``A`` is either an operand held in a register
+or ``R`` of the previous merge, taken through the bypass. The path from the
+merge register through the bypass select, the saturating add, the compare
+and the select back to the merge register is the merge loop, and it closes
+in one clk cycle. A merge issues in every cycle that has one.
+
+The sum and the compare run side by side, so the compare never waits for
+the sum. ``K < A + P`` holds exactly when ``A + P + ~K`` reaches 2^20. One
+carry-save row reduces the three operands to a sum vector and a carry
+vector, and the compare is the carry of the row's top column ORed with the
+carry out of a parallel-prefix tree over the two vectors. A second
+parallel-prefix tree forms ``A + P`` and its carry out, which selects
+1,048,575 for ``S`` on overflow. An overflowed sum is larger than every
+candidate, but the rule lets no candidate win against ``S`` = 1,048,575
+when the candidate is 1,048,575 itself, so ``win`` is the compare ANDed
+with ``K`` below the maximum. That term is decoded from the candidate
+register, outside the loop. Both trees are Kogge-Stone networks over 20
+bits (Lindkvist and Andersson, "Techniques for Fast CMOS-based Conditional
+Sum Adders", sections 4 and 6, on prefix structures for carries and
+conditional sums).
+
+The loop at SS counts about 60 ps clock to output, 30 ps for the bypass
+select, 40 ps for the carry-save row, 25 ps for generate and propagate,
+five prefix levels of about 25 ps, 25 ps for the win term, 25 ps to buffer
+it to the 20 selects and 30 ps for the select, plus 30 ps setup and the
+30 ps setup uncertainty. That is about 420 ps of the 1,000 ps period, which
+leaves more than half the cycle for wires and load. The sum path is about
+15 ps longer. Placed and routed figures are kept in the run records.
+
+All lanes feed one block at a time, so the costs of a layer arrive at least
+``floor(64 / LANES)`` cycles apart (21 at ``LANES`` = 3, and 10 at
+``LANES`` = 6 against the nine cycles of a rectangle decision). Each cost is handled as follows.
+
+==============================  ===============================================
+cost                            action
+==============================  ===============================================
+8x8                             written with type 0 at its position, and a
+                                copy job for the position
+wide rectangle                  held in the wide store (two per square), and a
+                                copy job from ``I`` to the draining buffer
+first tall rectangle of its     held in the tall register
+square
+second tall rectangle           the square's rectangle decision, below
+square                          one merge: ``A`` is ``B`` read at its anchor,
+                                ``P`` is 0, ``K`` is the square's cost. The
+                                square is written and copied when it wins.
+==============================  ===============================================
+
+The rectangle decision of a square of size 2N issues six merges in
+consecutive cycles. Cycle 0 is the cycle in which the second tall cost
+``T1`` arrives and is captured. Its quadrant costs ``c0 .. c3`` are read
+from the register file on four ports in cycle 1, together with the type at
+``a`` and the two wide costs ``W0`` and ``W1`` from the wide store. The
+operands of each merge are loaded at the end of the cycle before it. The
+first tall cost ``T0`` comes from the tall register.
+
+=====  ===========  ================  ==========  ==========  ===========
+cycle  result       ``A``             ``P``       ``K``       ``win``
+=====  ===========  ================  ==========  ==========  ===========
+2      ``g0``       ``c0``            ``c2``      ``T0``      left tall
+3      ``g1``       ``c1``            ``c3``      ``T1``      right tall
+4      ``PT``       bypass ``g1``     ``g0``      1,048,575   never
+5      ``h0``       ``c0``            ``c1``      ``W0``      top wide
+6      ``h1``       ``c2``            ``c3``      ``W1``      bottom wide
+7      ``B``        bypass ``h1``     ``h0``      ``PT``      tall taken
+=====  ===========  ================  ==========  ==========  ===========
+
+The partner operand of cycle 4 is loaded from the merge register at the
+end of cycle 3 (``g0``), and that of cycle 7 at the end of cycle 6
+(``h0``). ``PT`` is copied from the merge register into the partition
+register at the end of cycle 5, and from there into the candidate operand
+at the end of cycle 6. Each ``win`` is kept in a flag of its own.
+
+Each partition sum depends on the merge of the cycle before, so it takes
+its base through the bypass. Every square of every level uses the bypass
+twice, which gives 42 bypassed merges in every tile (16 squares at level
+8, four at level 16 and one at level 32). In the last merge ``win`` is
+``PT < PW``, so a tie takes the wide partition as the rule requires. The
+register file is written in cycle 8. ``B`` and the decided type go to
+``a``, and a zero cost with the rectangle's type goes to the second anchor
+when the second rectangle of the partition taken wins. The copy jobs are
+loaded in cycle 8 and offered from cycle 9, with the sources given in the
+table of copies below. A square merge reads in cycle 1, merges in cycle 2
+and writes in cycle 3.
+
+The register file is read only in cycle 1 of a cost and written only in
+the last cycle of its decision. A cost arrives only when the previous one
+has written and its copy jobs have been accepted, so a read never meets a
+pending write. The merge unit asserts both.
+
 Tile buffers
 ------------
 
