@@ -262,7 +262,8 @@ the section as it stands.
        the drain has read the previous tile's last word (specification,
        section "Layer and tile gaps"), so no wide copy meets an undrained
        word. The reviewer was not given that section.
-     - ``backpressure`` (``wc_tready`` low at every tile start).
+     - ``backpressure`` (random ``wc_tready``, ``dec_tready`` low at
+       every tile start).
 
 The reviewer also recomputed the 42 bypassed merges a tile, the cost
 spacing and the loop's delay at SS (about 420 ps) and found no fault in

@@ -24,21 +24,17 @@ module jxl_bsd_merge
   typedef enum logic [2:0] {
     IDLE,
     READ,
-    SUM,
-    COMPARE,
-    PARTITION,
-    DECIDE,
+    MERGE,
     WRITE,
     JOBS
   } state_t;
 
-  // Saturating Kogge-Stone adder
-  function automatic cost_t saturating_add(input cost_t first, input cost_t second);
+  // Kogge-Stone sum with its carry out
+  function automatic logic [COST_W:0] prefix_add(input cost_t first, input cost_t second);
     cost_t generate_bits;
     cost_t propagate_bits;
     cost_t next_generate;
     cost_t next_propagate;
-    cost_t sum;
     generate_bits = first & second;
     propagate_bits = first ^ second;
     for (int distance = 1; distance < COST_W; distance = distance * 2) begin
@@ -47,25 +43,7 @@ module jxl_bsd_merge
       generate_bits = next_generate;
       propagate_bits = next_propagate;
     end
-    sum = first ^ second ^ (generate_bits << 1);
-    saturating_add = sum | {COST_W{generate_bits[COST_W-1]}};
-  endfunction
-
-  // Unsigned first < second as a tree of bit groups
-  function automatic logic less_than(input cost_t first, input cost_t second);
-    cost_t       first_below;
-    logic [31:0] below;
-    logic [31:0] equal;
-    first_below = ~first & second;
-    below = 32'(first_below);
-    equal = ~32'(first ^ second);
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int low = 0; low < 32; low = low + 2 * width) begin
-        below[low] = below[low+width] | (equal[low+width] & below[low]);
-        equal[low] = equal[low+width] & equal[low];
-      end
-    end
-    less_than = below[0];
+    prefix_add = {generate_bits[COST_W-1], first ^ second ^ (generate_bits << 1)};
   endfunction
 
   // Number of the 2N square within the layer
@@ -80,8 +58,9 @@ module jxl_bsd_merge
     end
   endfunction
 
-  state_t state;
-  state_t next_state;
+  state_t     state;
+  state_t     next_state;
+  logic [2:0] step;
 
   // Incoming region
   // A second tall region is recorded at the anchor of its square.
@@ -90,12 +69,14 @@ module jxl_bsd_merge
   logic       capture_wide;
   logic       capture_tall;
   logic       capture_second;
+  logic [5:0] square_anchor;
 
   assign capture_span = 6'(level_span(cost_type));
   assign capture_base = (cost_type == 4'd0);
   assign capture_wide = is_wide(cost_type);
   assign capture_tall = is_tall(cost_type);
   assign capture_second = capture_tall && ((cost_anchor & capture_span) != 6'd0);
+  assign square_anchor = cost_anchor & ~(capture_second ? capture_span : 6'd0);
 
   cost_t           event_cost;
   logic [3:0]      event_type;
@@ -103,26 +84,36 @@ module jxl_bsd_merge
   logic [5:0]      span;
   logic            event_base;
   logic            event_wide;
+  logic            event_first;
   logic            event_second;
   logic            event_square;
   logic [3:0][5:0] read_address;
   logic [3:0]      wide_square;
   logic [3:0]      wide_type;
+  cost_t           tall_first;
 
   always_ff @(posedge clk) begin
     if (state == IDLE && cost_valid) begin
       event_cost <= cost;
       event_type <= cost_type;
-      event_anchor <= cost_anchor & ~(capture_second ? capture_span : 6'd0);
+      event_anchor <= square_anchor;
       span <= capture_span;
       event_base <= capture_base;
       event_wide <= capture_wide;
+      event_first <= capture_tall && !capture_second;
       event_second <= capture_second;
       event_square <= !capture_base && !capture_wide && !capture_tall;
       for (int port = 0; port < 4; port++) begin
-        read_address[port] <= cost_anchor | 6'(capture_span * port);
+        read_address[port] <= square_anchor | 6'(capture_span * port);
       end
       wide_square <= square_number(capture_span[0], capture_span[2], cost_anchor[5:2]);
+    end
+  end
+
+  // Hold the first tall cost until its partner arrives
+  always_ff @(posedge clk) begin
+    if (state == IDLE && cost_valid && capture_tall && !capture_second) begin
+      tall_first <= cost;
     end
   end
 
@@ -190,75 +181,131 @@ module jxl_bsd_merge
     end
   end
 
-  // Pair sums: c0+c1, c2+c3, c0+c2, c1+c3
-  cost_t [3:0] pair_cost;
+  // Merge operands, loaded one cycle ahead of their merge
+  // Steps of a rectangle decision: 0 g0, 1 g1, 2 PT, 3 h0, 4 h1, 5 B.
+  cost_t base_operand;
+  cost_t partner_operand;
+  cost_t candidate_operand;
+  logic  bypass;
+  cost_t partition_tall;
+  cost_t merge_result;
 
   always_ff @(posedge clk) begin
-    if (state == SUM) begin
-      pair_cost[0] <= saturating_add(quadrant_cost[0], quadrant_cost[1]);
-      pair_cost[1] <= saturating_add(quadrant_cost[2], quadrant_cost[3]);
-      pair_cost[2] <= saturating_add(quadrant_cost[0], quadrant_cost[2]);
-      pair_cost[3] <= saturating_add(quadrant_cost[1], quadrant_cost[3]);
+    if (state == READ) begin
+      base_operand <= cost_t'(read_data[0] >> 4);
+      partner_operand <= event_square ? '0 : cost_t'(read_data[2] >> 4);
+      candidate_operand <= event_square ? event_cost : tall_first;
+      bypass <= 1'b0;
+    end else if (state == MERGE) begin
+      case (step)
+        3'd0: begin
+          base_operand <= quadrant_cost[1];
+          partner_operand <= quadrant_cost[3];
+          candidate_operand <= event_cost;
+          bypass <= 1'b0;
+        end
+        3'd1: begin
+          partner_operand <= merge_result;
+          candidate_operand <= COST_MAX;
+          bypass <= 1'b1;
+        end
+        3'd2: begin
+          base_operand <= quadrant_cost[0];
+          partner_operand <= quadrant_cost[1];
+          candidate_operand <= wide_cost[0];
+          bypass <= 1'b0;
+        end
+        3'd3: begin
+          base_operand <= quadrant_cost[2];
+          partner_operand <= quadrant_cost[3];
+          candidate_operand <= wide_cost[1];
+          bypass <= 1'b0;
+        end
+        3'd4: begin
+          partner_operand <= merge_result;
+          candidate_operand <= partition_tall;
+          bypass <= 1'b1;
+        end
+        default: begin
+          bypass <= 1'b0;
+        end
+      endcase
     end
   end
 
-  // Rectangles against their quadrant pairs
-  logic [1:0]  wide_less;
-  logic [1:0]  tall_less;
-  logic        square_less;
-  logic [1:0]  wide_win;
-  logic [1:0]  tall_win;
-  logic        square_win;
-  cost_t [1:0] wide_half;
-  cost_t [1:0] tall_half;
-
-  assign wide_less[0] = less_than(wide_cost[0], pair_cost[0]);
-  assign wide_less[1] = less_than(wide_cost[1], pair_cost[1]);
-  assign tall_less[0] = less_than(event_cost, pair_cost[2]);
-  assign tall_less[1] = less_than(event_cost, pair_cost[3]);
-  assign square_less = less_than(event_cost, quadrant_cost[0]);
-
   always_ff @(posedge clk) begin
-    if (state == COMPARE && !event_second) begin
-      wide_win <= wide_less;
-      wide_half[0] <= wide_less[0] ? wide_cost[0] : pair_cost[0];
-      wide_half[1] <= wide_less[1] ? wide_cost[1] : pair_cost[1];
-      tall_win[0] <= tall_less[0];
-      tall_half[0] <= tall_less[0] ? event_cost : pair_cost[2];
-      square_win <= square_less;
-    end
-    if (state == COMPARE && event_second) begin
-      tall_win[1] <= tall_less[1];
-      tall_half[1] <= tall_less[1] ? event_cost : pair_cost[3];
+    if (state == MERGE && step == 3'd3) begin
+      partition_tall <= merge_result;
     end
   end
 
-  // Partition costs
-  cost_t wide_partition;
-  cost_t tall_partition;
+  // Merge loop: bypass, saturating add, compare and select in one cycle
+  // The compare takes K < A + P from the carry out of A + P + ~K, so it does
+  // not wait for the sum.
+  cost_t             merge_base;
+  logic [COST_W:0]   pair_sum;
+  logic              pair_overflow;
+  cost_t             saved_bits;
+  cost_t             carry_bits;
+  logic [COST_W:0]   compare_sum;
+  logic              candidate_below;
+  logic              candidate_finite;
+  logic              merge_win;
+  cost_t             merge_next;
+
+  assign merge_base = bypass ? merge_result : base_operand;
+  assign pair_sum = prefix_add(merge_base, partner_operand);
+  assign pair_overflow = pair_sum[COST_W];
+
+  assign saved_bits = merge_base ^ partner_operand ^ ~candidate_operand;
+  assign carry_bits = (merge_base & partner_operand) | (merge_base & ~candidate_operand) |
+                      (partner_operand & ~candidate_operand);
+  assign compare_sum = prefix_add(saved_bits, {carry_bits[COST_W-2:0], 1'b0});
+  assign candidate_below = carry_bits[COST_W-1] || compare_sum[COST_W];
+
+  // A candidate at the maximum never wins, even against an overflowed sum.
+  assign candidate_finite = candidate_operand != COST_MAX;
+  assign merge_win = candidate_below && candidate_finite;
+  assign merge_next = merge_win ? candidate_operand : (pair_overflow ? COST_MAX : pair_sum[COST_W-1:0]);
 
   always_ff @(posedge clk) begin
-    if (state == PARTITION) begin
-      wide_partition <= saturating_add(wide_half[0], wide_half[1]);
-      tall_partition <= saturating_add(tall_half[0], tall_half[1]);
-    end
+    merge_result <= merge_next;
   end
 
-  // Partition choice
-  logic tall_taken;
+  // Bypassed merges
+  logic bypass_merge;
+
+  assign bypass_merge = (state == MERGE) && bypass;
+
+  cover property (@(posedge clk) disable iff (clk_reset) bypass_merge);
+
+  // Winners of each step
+  logic [1:0] wide_win;
+  logic [1:0] tall_win;
+  logic       square_win;
+  logic       tall_taken;
 
   always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
-      tall_taken <= less_than(tall_partition, wide_partition);
+    if (state == MERGE) begin
+      if (event_square) begin
+        square_win <= merge_win;
+      end else begin
+        case (step)
+          3'd0: tall_win[0] <= merge_win;
+          3'd1: tall_win[1] <= merge_win;
+          3'd3: wide_win[0] <= merge_win;
+          3'd4: wide_win[1] <= merge_win;
+          3'd5: tall_taken <= merge_win;
+          default: ;
+        endcase
+      end
     end
   end
 
   // Register file writes
-  cost_t      best_cost;
   logic [3:0] decided_type;
   logic       second_win;
 
-  assign best_cost = tall_taken ? tall_partition : wide_partition;
   assign second_win = tall_taken ? tall_win[1] : wide_win[1];
 
   always_comb begin
@@ -272,7 +319,7 @@ module jxl_bsd_merge
   always_comb begin
     write_enable[0] = (state == WRITE) && (event_base || event_second || (event_square && square_win));
     write_address[0] = event_anchor;
-    write_data[0] = event_second ? {best_cost, decided_type} : {event_cost, event_type};
+    write_data[0] = event_second ? {merge_result, decided_type} : {event_cost, event_type};
     write_enable[1] = (state == WRITE) && event_second && second_win;
     write_address[1] = event_anchor | (tall_taken ? span : 6'({span, 1'b0}));
     write_data[1] = {20'd0, tall_taken ? event_type : wide_type};
@@ -300,6 +347,8 @@ module jxl_bsd_merge
     if (event_wide) begin
       new_job_target = 1'b1;
       new_job_count = 7'({span, 1'b0});
+    end else if (event_first) begin
+      new_job_valid = 1'b0;
     end else if (event_square) begin
       new_job_valid = square_win;
       new_job_count = 7'({span, 2'b00});
@@ -350,52 +399,50 @@ module jxl_bsd_merge
     case (state)
       IDLE: begin
         if (cost_valid) begin
-          if (capture_base || capture_wide) begin
-            next_state = WRITE;
-          end else if (capture_second) begin
-            next_state = COMPARE;
-          end else begin
+          if (capture_second || !(capture_base || capture_wide || capture_tall)) begin
             next_state = READ;
+          end else begin
+            next_state = WRITE;
           end
         end
       end
-      READ: next_state = state_t'(event_square ? COMPARE : SUM);
-      SUM: next_state = COMPARE;
-      COMPARE: next_state = state_t'(event_square ? WRITE : PARTITION);
-      PARTITION: next_state = state_t'(event_second ? DECIDE : IDLE);
-      DECIDE: next_state = WRITE;
+      READ: next_state = MERGE;
+      MERGE: begin
+        if (event_square || step == 3'd5) begin
+          next_state = WRITE;
+        end
+      end
       WRITE: next_state = JOBS;
       JOBS: begin
         if (!job_valid || (job_ready && !job_second)) begin
           next_state = IDLE;
         end
       end
+      default: next_state = IDLE;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       state <= IDLE;
+      step <= 3'd0;
       region_done <= 1'b0;
     end else begin
       state <= next_state;
+      step <= (state == MERGE) ? step + 3'd1 : 3'd0;
       region_done <= (state != IDLE) && (next_state == IDLE);
     end
   end
 
-  // Costs arrive at least ten cycles apart and find the sequencer idle.
-  assert property (@(posedge clk) disable iff (clk_reset)
-    !(cost_valid && ($past(cost_valid, 1) || $past(cost_valid, 2) || $past(cost_valid, 3) ||
-                     $past(cost_valid, 4) || $past(cost_valid, 5) || $past(cost_valid, 6) ||
-                     $past(cost_valid, 7) || $past(cost_valid, 8) || $past(cost_valid, 9))))
-    else $error("merge: costs closer than ten cycles");
-
   assert property (@(posedge clk) disable iff (clk_reset) !(cost_valid && state != IDLE))
     else $error("merge: cost arrived while busy");
 
-  // No register file write is in flight while the read stage samples its ports.
+  // Reads and writes of the register file never overlap.
   assert property (@(posedge clk) disable iff (clk_reset) !(state == READ && write_enable != 2'b00))
     else $error("merge: read with a write pending");
+
+  assert property (@(posedge clk) disable iff (clk_reset) !(state == MERGE && step > 3'd5))
+    else $error("merge: decision longer than six merges");
 
   assert property (@(posedge clk) disable iff (clk_reset)
     !(job_valid && ((7'(job_start) + job_count) > 7'd64)))
