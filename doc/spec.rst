@@ -490,8 +490,19 @@ Throughput
 ----------
 
 4K at 30 frames/s is 60 x 34 = 2,040 tiles a frame, so a tile may take at
-most 16,339 cycles. A tile takes ``10 * ceil(4096 / LANES)`` beats, at most
-2,560 copy cycles that do not overlap the stream, and ten layer gaps. At
-``LANES`` = 3 a tile takes 10 x 1,366 = 13,660 beats, which gives about
-14,200 cycles with typical decisions and about 16,300 at worst, close to
-the limit. The bench's sustained workload measures the mean.
+most 16,339 cycles. A tile takes ``10 * ceil(4096 / LANES)`` beats and ten
+layer gaps. Copies run beside the stream, except the copies of each
+layer's last region, which fall in its gap. At ``LANES`` = 3 a tile takes
+10 x 1,366 = 13,660 beats. The worst case has every larger transform
+winning, and its gaps then hold 844 copy cycles: at level 32 the second
+wide region (128), both rectangles of the partition taken (256) and the
+64x64 square (256), at level 16 32, 64 and 64, at level 8 8, 16 and 16,
+and 4 for the last 8x8 position. Each gap also holds the lane and
+accumulator latency and the last decision (nine cycles for a rectangle
+decision), about 15 cycles, which gives about 14,650 cycles. Incoming
+writes take precedence over copies, so a copy inside the stream can spill
+into a gap. The bench's ``flat`` run, in which every larger transform wins,
+measures 14,721 cycles for its second tile, the worst tile at ``LANES`` = 3
+that the bench has seen and 1,618 cycles inside the limit, and the sustained workload measures
+14,223 cycles a tile on average (bench at the commit that added the
+one-cycle merge loop).
