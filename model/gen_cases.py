@@ -13,7 +13,7 @@ CASE_LANES = 3
 NONE = 0xFFFFFFFF
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CASE_NAMES = ("workload", "flat", "partition", "tables", "idle_commit", "saturation", "errors", "defaults",
-              "fractions")
+              "fractions", "bypass")
 
 # Table sets
 TABLES_A = {
@@ -559,6 +559,220 @@ def odd_halves(rng, layers, steps):
                     layers[vtype][index] = signed(rng, 2 * rng.randrange(1, 200) + 1)
 
 
+# Merge loop content
+
+# Rate and weight near their limits let a 32x32 cost reach 2^18 and a 64x64
+# saturate. Rates in powers of two at short lengths close any gap exactly, and
+# biases of zero at types 7 and 8 let a level-32 rectangle cost 0.
+TABLES_M = {
+    "rate": [0, 1, 2, 4, 8, 16, 32, 64, 128, 192, 240, 255],
+    "weight": [255, 250, 250, 245, 240, 240, 235, 255, 255, 255],
+    "bias": [0, 1, 1, 2, 1, 1, 3, 0, 0, 5],
+}
+
+# Rectangle offsets from the quadrant pair sums, as (wide pair, tall pair)
+EDGE_PATTERNS = {
+    "partition_tie": ((-2, 0), (-1, -1)),
+    "tall_by_one": ((-3, 0), (-2, -2)),
+    "wide_by_one": ((-2, -2), (-3, 0)),
+    "left_tall": ((-1, 0), (-2, 1)),
+    "right_tall": ((0, -1), (0, -2)),
+    "top_wide": ((-2, 3), (-1, 0)),
+    "bottom_wide": ((0, -2), (0, -2)),
+    "pair_ties": ((0, 0), (0, 0)),
+}
+
+CARRY_BIT = 1 << model.COST_MAX.bit_length()
+
+
+def closing_entry(rng, menu, sums, target):
+    def total(entry):
+        return sums[0] + entry[0] + (sums[1] + entry[1]) // 65536
+
+    # Close in one term, else take one of the largest terms that stay below
+    exact = [entry for entry in menu if total(entry) == target]
+    if exact:
+        return rng.choice(exact)
+    below = sorted((entry for entry in menu if total(entry) < target), key=total)
+    return rng.choice(below[-3:]) if below else None
+
+
+def dense_fill(rng, size, vtype, tables, target, menu, largest):
+    coefs = [0] * size
+    sums = [tables["bias"][vtype] + size * tables["rate"][0], 0]
+    largest_units = largest[0] + largest[1] // 65536 + 1
+
+    def total():
+        return sums[0] + sums[1] // 65536
+
+    # Fill with the costliest term while far from the target, then close exactly.
+    # A target at the maximum is met by any raw cost at or above it.
+    index = 0
+    while total() < target:
+        if index == size:
+            return None
+        if target == model.COST_MAX or target - total() > 2 * largest_units:
+            entry = largest
+        else:
+            entry = closing_entry(rng, menu, sums, target)
+            if entry is None:
+                return None
+        coefs[index] = signed(rng, entry[2])
+        sums[0] += entry[0]
+        sums[1] += entry[1]
+        index += 1
+    return coefs
+
+
+def dense_region(rng, size, vtype, step, tables, target):
+    least = tables["bias"][vtype] + size * tables["rate"][0]
+    if target < least:
+        raise ValueError("cost %d is below the least cost %d of type %d" % (target, least, vtype))
+    menu = coef_menu(step, tables["weight"][vtype], tables["rate"])
+    largest = max(menu, key=lambda entry: entry[0] * 65536 + entry[1])
+
+    # Retry the close with other terms when the last gap has no exact term
+    for _ in range(20):
+        coefs = dense_fill(rng, size, vtype, tables, target, menu, largest)
+        if coefs is not None:
+            return coefs
+    raise ValueError("cost %d of type %d is out of reach at step %04x" % (target, vtype, step))
+
+
+def dense_layers(rng, steps, costs, tables):
+    layers = []
+    for vtype in range(model.TYPE_COUNT):
+        coefs = []
+        for anchor in model.layer_anchors(vtype):
+            coefs.extend(dense_region(rng, model.region_size(vtype), vtype, steps[anchor], tables,
+                                      costs[(vtype, anchor)]))
+        layers.append(coefs)
+    return layers
+
+
+def partition_values(quadrants, wide, tall):
+    c0, c1, c2, c3 = quadrants
+    halves = [min(wide[0], model.sat(c0 + c1)), min(wide[1], model.sat(c2 + c3)),
+              min(tall[0], model.sat(c0 + c2)), min(tall[1], model.sat(c1 + c3))]
+    return halves, halves[0] + halves[1], halves[2] + halves[3]
+
+
+def edge_square(costs, span, best, anchor, pattern):
+    c0, c1, c2, c3 = (best[(span, anchor + index * span)] for index in range(4))
+    wide, tall = EDGE_PATTERNS[pattern]
+    wide = (c0 + c1 + wide[0], c2 + c3 + wide[1])
+    tall = (c0 + c2 + tall[0], c1 + c3 + tall[1])
+    _, wide_sum, tall_sum = partition_values((c0, c1, c2, c3), wide, tall)
+
+    # Let the square tie the partition taken, so it never hides the rectangles
+    set_square(costs, span, anchor, wide, tall, model.sat(min(wide_sum, tall_sum)))
+
+
+def edge_levels(costs, patterns, spans=(1, 4, 16)):
+    for span in spans:
+        best = best_costs_through(costs, span // 4)
+        for anchor in range(0, model.POSITIONS, 4 * span):
+            edge_square(costs, span, best, anchor, patterns.get((span, anchor), "pair_ties"))
+
+
+def edge_costs_low(rng, spans_patterns):
+    costs = {}
+    set_blocks(costs, 0, [rng.randrange(200, 400) for _ in range(model.POSITIONS)])
+    patterns = {}
+    for span, names in spans_patterns:
+        names = list(names)
+        rng.shuffle(names)
+        patterns.update({(span, 4 * span * index): name for index, name in enumerate(names)})
+    edge_levels(costs, patterns)
+    return costs
+
+
+def edge_costs_top(rng, quadrant_blocks, top):
+    # Price every 8x8 of a quadrant alike, tie levels 8 and 16, then set level 32
+    # from the 32x32 costs
+    costs = {}
+    for quadrant, block in enumerate(quadrant_blocks):
+        blocks = [block if block else rng.randrange(30, 60) for _ in range(16)]
+        set_blocks(costs, 16 * quadrant, blocks)
+    edge_levels(costs, {}, (1, 4))
+    quadrants = [best_costs_through(costs, 4)[(16, 16 * index)] for index in range(4)]
+    wide, tall, square = top(quadrants)
+    set_square(costs, 16, 0, wide, tall, square)
+    return costs
+
+
+LEVEL_8_EDGES = ("partition_tie", "tall_by_one", "wide_by_one", "left_tall", "right_tall", "top_wide",
+                 "bottom_wide", "pair_ties") * 2
+
+# Level-32 squares as (8x8 cost of each quadrant, 0 for a low random cost, and
+# the level-32 costs from the 32x32 costs). A 64x32 or 32x64 prices at most
+# 2,048 x 318.75 + 255 = 653,055, so no rectangle can cost 1,048,575. The
+# saturated squares overflow both partition sums instead.
+LEVEL_32_EDGES = (
+    # A = 524,288, P = 1 and K = 0 in the merge of B
+    ((0, 0, 16384, 16384), lambda c: ((1, c[2] + c[3]), (0, 0), 1000)),
+    # A = 1, P = 524,288 and K below 2^19, and a lone right tall
+    ((16384, 16384, 0, 0), lambda c: ((c[0] + c[1], 1), (c[0] + c[2], 0), c[0] + c[2])),
+    # Both partitions overflow and tie at the maximum, and a lone top wide
+    ((17000,) * 4, lambda c: ((530000, c[2] + c[3]), (530000, c[1] + c[3]), model.COST_MAX)),
+    # PT one below an overflowed PW, and a lone left tall
+    ((17000,) * 4, lambda c: ((c[0] + c[1], c[2] + c[3]), (504574, c[1] + c[3]), model.COST_MAX)),
+    # PW at the maximum without overflow ties an overflowed PT, and a lone bottom wide
+    ((17000,) * 4, lambda c: ((c[0] + c[1], 504575), (530000, c[1] + c[3]), model.COST_MAX)),
+    # PT at the maximum one above PW
+    ((17000,) * 4, lambda c: ((c[0] + c[1], 504574), (530000, c[1] + c[3]), model.COST_MAX)),
+)
+
+
+def top_carry(base, partner, candidate):
+    inverted = candidate ^ model.COST_MAX
+    top = CARRY_BIT >> 1
+    return ((base & top) != 0) + ((partner & top) != 0) + ((inverted & top) != 0) >= 2
+
+
+def edge_situations(entry):
+    c0, c1, c2, c3 = entry["quadrants"]
+    wide, tall = entry["wide"], entry["tall"]
+    pairs = (model.sat(c0 + c1), model.sat(c2 + c3), model.sat(c0 + c2), model.sat(c1 + c3))
+    halves, wide_sum, tall_sum = partition_values(entry["quadrants"], wide, tall)
+    wide_won = [wide[0] < pairs[0], wide[1] < pairs[1]]
+    tall_won = [tall[0] < pairs[2], tall[1] < pairs[3]]
+    wide_cost, tall_cost = entry["wide_cost"], entry["tall_cost"]
+    taken = tall_won if entry["partition"] == "tall" else wide_won
+    base, partner = halves[1], halves[0]
+    found = set()
+    if wide_cost == tall_cost and any(tall_won):
+        found.add("partition tie with a winning tall")
+    if tall_cost == wide_cost - 1:
+        found.add("PT one below PW")
+    if tall_cost == wide_cost + 1:
+        found.add("PT one above PW")
+    if any(cost == pair for cost, pair in zip(wide + tall, pairs)):
+        found.add("rectangle ties its quadrant pair")
+    if taken.count(True) == 1:
+        side = ("left tall", "right tall") if entry["partition"] == "tall" else ("top wide", "bottom wide")
+        found.add("lone winning " + side[taken.index(True)])
+    if wide_sum >= CARRY_BIT or tall_sum >= CARRY_BIT:
+        found.add("partition sum carries out of bit 19")
+    if (top_carry(base, partner, tall_cost) and tall_cost < wide_cost
+            and base + partner + (tall_cost ^ model.COST_MAX) - CARRY_BIT < CARRY_BIT):
+        found.add("tall taken on the top column's carry alone")
+    if (base, partner, tall_cost) == (524288, 1, 0):
+        found.add("A 524,288, P 1 against K 0")
+    if wide_cost == tall_cost == model.COST_MAX and wide_sum > model.COST_MAX and any(tall_won):
+        found.add("overflowed partitions tie at the maximum")
+    if entry.get("square") == model.COST_MAX and not entry.get("square_won"):
+        found.add("saturated square loses")
+    return found
+
+
+EDGE_SITUATIONS = ("partition tie with a winning tall", "PT one below PW", "PT one above PW",
+                   "rectangle ties its quadrant pair", "lone winning left tall", "lone winning right tall",
+                   "lone winning top wide", "lone winning bottom wide", "partition sum carries out of bit 19",
+                   "tall taken on the top column's carry alone", "A 524,288, P 1 against K 0",
+                   "overflowed partitions tie at the maximum", "saturated square loses")
+
+
 # Tiles
 
 def target_tile(rng, target, steps, base_length=3, soft=False):
@@ -642,6 +856,18 @@ def random_tiles(rng, count):
     return [target_tile(rng, random_tiling(rng), distinct_steps(rng, 0x0800, 0x1800)) for _ in range(count)]
 
 
+def bypass_tiles(rng):
+    designs = [edge_costs_low(rng, ((1, LEVEL_8_EDGES),)),
+               edge_costs_low(rng, ((4, ("tall_by_one", "wide_by_one", "partition_tie", "left_tall")),)),
+               edge_costs_low(rng, ((4, ("right_tall", "top_wide", "bottom_wide", "pair_ties")),))]
+    designs.extend(edge_costs_top(rng, blocks, top) for blocks, top in LEVEL_32_EDGES)
+    tiles = []
+    for costs in designs:
+        steps = distinct_steps(rng, 0x0100, 0x017F)
+        tiles.append({"layers": dense_layers(rng, steps, costs, TABLES_M), "steps": steps, "costs": costs})
+    return tiles
+
+
 # Stream faults for the errors case
 
 def corrupt_errors(beats, field):
@@ -679,6 +905,7 @@ def case_specs():
     specs["defaults"] = {"seed": 108, "tiles": lambda rng: soft_tiles(rng, 2), "set0": TABLES_B,
                          "set1": TABLES_A, "keep_defaults": True}
     specs["fractions"] = {"seed": 109, "tiles": fraction_tiles, "set0": TABLES_F, "set1": TABLES_A}
+    specs["bypass"] = {"seed": 110, "tiles": bypass_tiles, "set0": TABLES_M, "set1": TABLES_A}
     return specs
 
 
@@ -797,6 +1024,24 @@ def check_case(name, spec, tiles, results):
                             fractional += distortion >= 65536 and distortion % 65536 >= 32768
             notes.append("tile %d: %d distortion terms, %d below one unit, %d more with a fraction of "
                          "one half or more" % (index, terms, below, fractional))
+
+    # Count the squares that meet each edge of the merge loop, by level
+    if name == "bypass":
+        hits = {situation: {1: 0, 4: 0, 16: 0} for situation in EDGE_SITUATIONS}
+        for result in results:
+            for entry in result["merges"]:
+                for situation in edge_situations(entry):
+                    hits[situation][entry["span"]] += 1
+        for situation in EDGE_SITUATIONS:
+            counts = hits[situation]
+            notes.append("%s: %d squares (level 8 %d, 16 %d, 32 %d)"
+                         % (situation, sum(counts.values()), counts[1], counts[4], counts[16]))
+        missed = [situation for situation in EDGE_SITUATIONS if not sum(hits[situation].values())]
+        if missed:
+            raise AssertionError("bypass misses %s" % ", ".join(missed))
+        for span, level in ((1, 8), (4, 16), (16, 32)):
+            if not any(hits[situation][span] for situation in EDGE_SITUATIONS[:8]):
+                raise AssertionError("bypass has no edge square at level %d" % level)
     return notes
 
 
