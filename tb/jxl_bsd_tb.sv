@@ -122,6 +122,9 @@ module jxl_bsd_tb;
   int beats_per_layer;
   int beats_per_tile;
 
+  // Follow-on case of the run
+  string next_case = "";
+
   // Run knobs
   int coef_gap_pct = 0;
   int qf_gap_pct = 0;
@@ -732,9 +735,30 @@ module jxl_bsd_tb;
                      tiles - 1, mean, int'((tile_start_cycle[tiles - 1] - tile_start_cycle[0]) / intervals)));
       $display("FIGURE tile_cycles %0d", mean);
     end
+    if (next_case != "") return;
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", fails);
     $finish;
+  endtask
+
+  // Follow-on case: reset the core, then load the case and program its tables
+  task automatic start_next_case();
+    note($sformatf("case %0s done, resetting the core for case %0s", case_name, next_case));
+    coef_enable = 1'b0;
+    qf_enable = 1'b0;
+    @(negedge pclk);
+    rst_n <= 1'b0;
+    wait_pclk(4);
+    rst_n <= 1'b1;
+    wait_pclk(8);
+    case_name = next_case;
+    next_case = "";
+    load_case();
+    if (meta[9] == 0) begin
+      program_set(0);
+      commit(1'b0);
+    end
+    start_sources();
   endtask
 
   // Core reset in mid-traffic with APB accesses during and right after it
@@ -970,6 +994,10 @@ module jxl_bsd_tb;
     else if (test_name == "reset_clk" || test_name == "reset_min") case_name = "defaults";
     else if (test_name == "reset_apb") case_name = "tables";
     else case_name = test_name;
+
+    // Run the merge-loop edges after the fractions
+    if (test_name == "fractions") next_case = "bypass";
+
     #0.1;
     void'($urandom(run_hash + 1));
     note($sformatf("clk period %0.3f ns, pclk phase %0.3f ns", clk_period, pclk_phase));
@@ -1065,6 +1093,13 @@ module jxl_bsd_tb;
 
     follow_case();
     finish_case();
+
+    // Follow-on case in the same run
+    if (next_case != "") begin
+      start_next_case();
+      follow_case();
+      finish_case();
+    end
   end
 
 endmodule
