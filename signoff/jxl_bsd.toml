@@ -105,3 +105,8 @@ fails = "bench:run/test=partition"
 [[fault]]
 patch = "tests/faults/idle_commit_missed.patch"
 fails = "bench:run/test=idle_commit"
+
+# Merge loop bypass
+[[fault]]
+patch = "tests/faults/no_bypass.patch"
+fails = "bench:run/test=fractions"
