@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks bypass-count bypass-count-bad check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
   bench early signoff ci clean FORCE
 all: place
 
@@ -178,7 +178,16 @@ own-checks: $(OUT)/final.odb
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/fourstate.sh || status=1; \
+	$(MAKE) --no-print-directory bypass-count || status=1; \
 	exit $$status
+
+# Bypassed merges in every workload tile, counted by a checker bound into the
+# merge unit. The -bad twin counts with the bypass disabled and must fail.
+bypass-count:
+	THREADS=$(THREADS) scripts/bypass_count.sh
+
+bypass-count-bad:
+	THREADS=$(THREADS) scripts/bypass_count.sh --fault tests/faults/no_bypass.patch
 
 # Own checks of the final database: SLVT share, register-file region,
 # utilization, outline, keep-out, scan chains, and the clock trees at each
