@@ -110,3 +110,12 @@ fails = "bench:run/test=idle_commit"
 [[fault]]
 patch = "tests/faults/no_bypass.patch"
 fails = "bench:run/test=fractions"
+
+# Merge unit review fixes, each undone
+[[fault]]
+patch = "tests/faults/saturated_candidate_wins.patch"
+fails = "bench:run/test=fractions"
+
+[[fault]]
+patch = "tests/faults/tree_carry_compare.patch"
+fails = "bench:run/test=fractions"
