@@ -235,7 +235,9 @@ the section as it stands.
      - serious
      - ``win`` is the compare ANDed with ``K`` below the maximum, decoded
        from the candidate register outside the loop.
-     - ``bypass`` (saturated squares with every rectangle at the maximum).
+     - ``bypass`` (64x64 squares whose partitions both overflow and tie at
+       the maximum). No rectangle can cost 1,048,575, because a 64x32
+       prices at most 653,055.
    * - M2
      - ``A`` = 524,288, ``P`` = 1, ``K`` = 0. The carry-save row's top
        column carries into 2^20, which a 20-bit tree over the two vectors
@@ -276,27 +278,40 @@ Planted faults
 Each fix above that the bench covers is also undone on purpose, one at a
 time, by a patch in ``tests/faults/``. The ``faults`` check of ``signoff``
 plants each patch in a copy of the project and requires the named bench run
-to fail with it while it passes on the clean RTL. Every patch was caught by
-``signoff run --only faults``, and R4's patch by two runs (see the run
-record "Clean-checkout build and sign-off", run release-2).
+to fail with it while it passes on the clean RTL. Every patch of rows 1 to
+6 and R2 to R6 was caught by ``signoff run --only faults``, and R4's patch
+by two runs (see the run record "Clean-checkout build and sign-off", run
+release-2).
 
-===  ==========================  =====================  ===========================================
-row  patch                       run that fails         first failure
-===  ==========================  =====================  ===========================================
-1    ``early_coef_ready``        ``flat``               ``wc_`` word mismatch
-2    ``early_field_refill``      ``backpressure``       step of tile 2 accepted before tile 0's
-                                                        ``dec_tlast``
-3    ``mid_tile_commit``         ``tables``             ``CTRL.COMMIT`` read 0 in mid-tile
-4    ``layer_survives_reset``    ``reset_clk``          error status after reset, wrong decisions
-5    ``registered_wc_ready``     ``backpressure``       ``wc_`` word changed before it moved
-6    ``reset_read_data``         ``reset_min``          read during reset returned zero
-R2   ``tile_before_field``       ``backpressure``       field-bank assertion in the RTL
-R3   ``greedy_partition``        ``partition``          ``wc_`` and decision mismatches
-R4   ``truncated_distortion``    ``partition`` and      ``wc_`` and decision mismatches
-                                 ``fractions``
-R5   ``buffer_order_drain``      ``partition``          ``wc_`` word mismatch
-R6   ``idle_commit_missed``      ``idle_commit``        ``CTRL.COMMIT`` still 1 after 1,000 polls
-===  ==========================  =====================  ===========================================
+The case ``bypass`` runs in ``fractions`` after that run's own case,
+because the bench already has the twelve runs that sign-off allows. The
+last three patches came after release-2. Those of rows M1 and M2 fail in
+that case, and M1's also fails ``saturation``. The patch ``no_bypass``
+undoes no review fix. It never sets the bypass select, so the partition
+merges take their base from the operand register, and every run but
+``idle_commit`` fails with it. ``make bypass-count-bad`` counts the
+bypassed merges with it applied and must fail.
+
+====  ============================  =====================  =============================================
+row   patch                         run that fails         first failure
+====  ============================  =====================  =============================================
+1     ``early_coef_ready``          ``flat``               ``wc_`` word mismatch
+2     ``early_field_refill``        ``backpressure``       step of tile 2 accepted before tile 0's
+                                                           ``dec_tlast``
+3     ``mid_tile_commit``           ``tables``             ``CTRL.COMMIT`` read 0 in mid-tile
+4     ``layer_survives_reset``      ``reset_clk``          error status after reset, wrong decisions
+5     ``registered_wc_ready``       ``backpressure``       ``wc_`` word changed before it moved
+6     ``reset_read_data``           ``reset_min``          read during reset returned zero
+R2    ``tile_before_field``         ``backpressure``       field-bank assertion in the RTL
+R3    ``greedy_partition``          ``partition``          ``wc_`` and decision mismatches
+R4    ``truncated_distortion``      ``partition`` and      ``wc_`` and decision mismatches
+                                    ``fractions``
+R5    ``buffer_order_drain``        ``partition``          ``wc_`` word mismatch
+R6    ``idle_commit_missed``        ``idle_commit``        ``CTRL.COMMIT`` still 1 after 1,000 polls
+M1    ``saturated_candidate_wins``  ``fractions``          ``wc_`` word mismatch in tile 5 of ``bypass``
+M2    ``tree_carry_compare``        ``fractions``          ``wc_`` word mismatch in tile 3 of ``bypass``
+none  ``no_bypass``                 ``fractions``          decision mismatch in the ``fractions`` case
+====  ============================  =====================  =============================================
 
 These runs showed three weaknesses of the bench. The last two stay open.
 
