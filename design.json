@@ -70,9 +70,9 @@
       "+test=saturation",
       "+test=fractions",
       "+test=errors",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=reset_min"
+      "+test=reset_clk +verilator+rand+reset+2",
+      "+test=reset_apb +verilator+rand+reset+2",
+      "+test=reset_min +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

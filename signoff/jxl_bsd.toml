@@ -66,9 +66,21 @@ fails = "bench:run/test=backpressure"
 patch = "tests/faults/mid_tile_commit.patch"
 fails = "bench:run/test=tables"
 
+# Left without reset, the layer keeps its power-up value, so every reset run fails
 [[fault]]
+name = "layer_survives_reset_clk"
 patch = "tests/faults/layer_survives_reset.patch"
-fails = "bench:run/test=reset_clk"
+fails = "bench:run/test=reset_clk,verilator+rand+reset+2"
+
+[[fault]]
+name = "layer_survives_reset_apb"
+patch = "tests/faults/layer_survives_reset.patch"
+fails = "bench:run/test=reset_apb,verilator+rand+reset+2"
+
+[[fault]]
+name = "layer_survives_reset_min"
+patch = "tests/faults/layer_survives_reset.patch"
+fails = "bench:run/test=reset_min,verilator+rand+reset+2"
 
 [[fault]]
 patch = "tests/faults/registered_wc_ready.patch"
@@ -76,7 +88,7 @@ fails = "bench:run/test=backpressure"
 
 [[fault]]
 patch = "tests/faults/reset_read_data.patch"
-fails = "bench:run/test=reset_min"
+fails = "bench:run/test=reset_min,verilator+rand+reset+2"
 
 # Second reading fixes, each undone
 [[fault]]

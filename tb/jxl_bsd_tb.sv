@@ -987,6 +987,22 @@ module jxl_bsd_tb;
     $finish;
   end
 
+  // ---- Start state report ----
+  // The reset runs start every register of the model from a random value
+  // (+verilator+rand+reset+2). The seed is the simulator's own, fixed by the
+  // command line, so a failing start can be repeated.
+  initial begin
+    int seed;
+    int mode;
+    string start;
+    if (!$value$plusargs("verilator+seed+%d", seed)) seed = 0;
+    if ($test$plusargs("verilator+rand+reset+2")) start = "random";
+    else if ($value$plusargs("verilator+rand+reset+%d", mode) && mode == 1) start = "all ones";
+    else start = "zero";
+    $display("register start state: %0s, seed %0d", start, seed);
+  end
+  // ---- End of start state report ----
+
   // Test sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
