@@ -62,7 +62,7 @@
     "seconds": null,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +verilator+error+limit+100",
       "+test=flat",
       "+test=partition",
       "+test=tables",

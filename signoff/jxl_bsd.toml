@@ -60,7 +60,7 @@ fails = "bench:run/test=flat"
 
 [[fault]]
 patch = "tests/faults/early_field_refill.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,verilator+error+limit+100"
 
 [[fault]]
 patch = "tests/faults/mid_tile_commit.patch"
@@ -84,7 +84,7 @@ fails = "bench:run/test=reset_min,verilator+rand+reset+2"
 
 [[fault]]
 patch = "tests/faults/registered_wc_ready.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,verilator+error+limit+100"
 
 [[fault]]
 patch = "tests/faults/reset_read_data.patch"
@@ -93,7 +93,7 @@ fails = "bench:run/test=reset_min,verilator+rand+reset+2"
 # Second reading fixes, each undone
 [[fault]]
 patch = "tests/faults/tile_before_field.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=backpressure,verilator+error+limit+100"
 
 [[fault]]
 patch = "tests/faults/greedy_partition.patch"

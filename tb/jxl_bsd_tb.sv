@@ -467,6 +467,48 @@ module jxl_bsd_tb;
                      psel ? (pwrite ? "write" : "read") : "idle bus", paddr));
   end
 
+  // ---- Field order on the decision stream ----
+  // Checked apart from the expected decisions, against the steps that the
+  // field source has sent, so that a tile priced with another tile's field
+  // is named as such even where the RTL assertions are off (gate level).
+  int field_epoch = 0;
+  int field_tile = 0;
+  int field_varblock = 0;
+
+  function automatic string field_origin(int anchor, logic [15:0] step);
+    for (int tile = 0; tile < tiles; tile++)
+      if (stim_qf[64 * tile + anchor][15:0] == step) return $sformatf("the step of tile %0d", tile);
+    return "no tile's step";
+  endfunction
+
+  always @(posedge clk) begin
+    int anchor;
+    logic [15:0] step;
+    logic [15:0] sent;
+    if (field_epoch != epoch) begin
+      field_epoch = epoch;
+      field_tile = 0;
+      field_varblock = 0;
+    end
+    if (dec_tvalid && dec_tready && rst_n && field_tile < tiles) begin
+      anchor = int'(dec_tdata[9:4]);
+      step = dec_tdata[31:16];
+      sent = stim_qf[64 * field_tile + anchor][15:0];
+      if (qf_idx <= 64 * field_tile + anchor)
+        fail($sformatf("field order: tile %0d varblock %0d carries step %04h at anchor %0d, %0s, before its own step moved on qf (%0d steps moved)",
+                       field_tile, field_varblock, step, anchor, field_origin(anchor, step), qf_idx));
+      else if (step != sent)
+        fail($sformatf("field order: tile %0d varblock %0d carries step %04h at anchor %0d, %0s, where its own field has %04h",
+                       field_tile, field_varblock, step, anchor, field_origin(anchor, step), sent));
+      field_varblock++;
+      if (dec_tlast) begin
+        field_tile++;
+        field_varblock = 0;
+      end
+    end
+  end
+  // ---- End of field order on the decision stream ----
+
   // Waiting tasks
   task automatic wait_clk(int n);
     repeat (n) @(negedge clk);
