@@ -18,7 +18,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks bypass-count bypass-count-bad check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
-  bench early signoff ci clean FORCE
+  prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
 
 # Each stage keeps a list of its inputs' checksums. The list is rewritten only
@@ -154,6 +154,13 @@ check-floorplan-bad: $(OUT)/placed.odb
 
 check-logs: $(OUT)/placed.odb
 	scripts/check_logs.sh $(OUT)
+
+# Equivalence proofs of surviving mutants
+prove-mutants:
+	scripts/prove_mutants.sh
+
+prove-mutants-bad:
+	scripts/prove_mutants.sh --bad
 
 # Sign-off
 bench:

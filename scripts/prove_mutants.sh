@@ -1,0 +1,140 @@
+#!/usr/bin/env bash
+# Equivalence proofs of surviving mutants
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+# Take --bad to prove mutants that do change an output, so every proof must fail
+bad=0
+if [[ "${1:-}" == "--bad" ]]; then
+  bad=1
+elif [[ $# -gt 0 ]]; then
+  echo "usage: $0 [--bad]" >&2
+  exit 2
+fi
+
+for tool in yosys yosys-abc python3; do
+  command -v "$tool" > /dev/null || { echo "prove_mutants: $tool not found" >&2; exit 2; }
+done
+
+limit_seconds=${PROVE_SECONDS:-1800}
+work=$(mktemp -d "${TMPDIR:-/tmp}/prove_mutants.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+failed=0
+
+# Copy a module with one line replaced and its assertions removed.
+# The mutants are judged without assertions, as the sign-off draws them.
+mutate() {
+  local source=$1 module=$2 from=$3 to=$4 out=$5
+  if [[ $(grep -cF -- "$from" "$source") != 1 ]]; then
+    echo "prove_mutants: the line '$from' is not found exactly once in $source" >&2
+    return 1
+  fi
+  FROM="$from" TO="$to" MODULE="$module" python3 - "$source" "$out" <<'PY'
+import os, re, sys
+text = open(sys.argv[1]).read()
+text = text.replace(os.environ["FROM"], os.environ["TO"])
+text = re.sub(r"\bmodule\s+%s\b" % os.environ["MODULE"], "module %s_mutant" % os.environ["MODULE"], text)
+text = re.sub(r"^\s*assert property\b.*?;\s*$", "", text, flags=re.M | re.S)
+open(sys.argv[2], "w").write(text)
+PY
+}
+
+# Build the harness into an AIGER model, then prove it with signal
+# correspondence and PDR. Registers start at zero, as in the sign-off's own
+# proofs. clk2fflogic models both clock edges and the clock-gate latches.
+prove() {
+  local name=$1 top=$2 clocking=$3
+  shift 3
+  local dir="$work/$name"
+  mkdir -p "$dir"
+  local lowering="async2sync; chformal -assume -early; formalff -clk2ff"
+  if [[ "$clocking" == two_edges ]]; then
+    lowering="clk2fflogic; setundef -zero -init; chformal -assume -early"
+  fi
+  echo "prove_mutants: $name: building the model"
+  if ! yosys -q -l "$dir/yosys.log" -p "
+      plugin -i slang
+      read_slang $*
+      prep -top $top
+      memory_map
+      opt_clean
+      setundef -zero -init
+      $lowering
+      chformal -live -fair -cover -remove
+      flatten
+      setundef -undriven -anyseq
+      opt -full
+      techmap
+      opt -fast
+      simplemap
+      dffunmap
+      aigmap
+      opt_clean
+      stat
+      write_aiger -I -B -zinit $dir/model.aig" > /dev/null 2>&1; then
+    echo "prove_mutants: $name: UNDECIDED (the model did not build)"
+    grep -E "ERROR|error:" "$dir/yosys.log" | head -5 || true
+    failed=1
+    return
+  fi
+  echo "prove_mutants: $name: $(grep -oE '[0-9]+ +\$_FF_' "$dir/yosys.log" | tail -1 | grep -oE '^[0-9]+') state bits"
+
+  echo "prove_mutants: $name: proving (limit ${limit_seconds} s)"
+  timeout $((limit_seconds + 60)) yosys-abc -c "read_aiger $dir/model.aig; fold; strash; &get; &scorr; &put; pdr -T $limit_seconds" \
+    > "$dir/abc.log" 2>&1 || true
+  if grep -q "Property proved" "$dir/abc.log"; then
+    echo "prove_mutants: $name: EQUIVALENT ($(grep -o 'Property proved.*' "$dir/abc.log"))"
+  elif grep -qE "was asserted in frame|Output [0-9]+ .*asserted" "$dir/abc.log"; then
+    echo "prove_mutants: $name: NOT EQUIVALENT ($(grep -oE 'Output [0-9]+ .*asserted in frame [0-9]+' "$dir/abc.log" | head -1))"
+    failed=1
+  else
+    echo "prove_mutants: $name: UNDECIDED"
+    tail -5 "$dir/abc.log"
+    failed=1
+  fi
+}
+
+# Survivor 10: use_bank stuck at 1 in 'use_bank == 1'(bank)'. Yosys folds the
+# bank 1 copy of the compare to use_bank itself, so the drawn mutant sits in
+# the bank 0 copy alone. The --bad change sticks both copies, which leaves
+# bank 1 taken by every tile begin and stalls the field stream.
+original="if (tile_begin && (use_bank == 1'(bank))) begin"
+if (( bad )); then
+  mutated="if (tile_begin && (1'b1 == 1'(bank))) begin"
+else
+  mutated="if (tile_begin && (((bank == 0) ? 1'b1 : use_bank) == 1'(bank))) begin"
+fi
+mutate rtl/jxl_bsd_field_buffer.sv jxl_bsd_field_buffer "$original" "$mutated" "$work/field_buffer_mutant.sv"
+prove field_buffer_use_bank field_buffer_equiv one_edge \
+  rtl/jxl_bsd_field_buffer.sv "$work/field_buffer_mutant.sv" tests/formal/field_buffer_equiv.sv
+
+# Survivor 18: the clock of entry 59's clock gate inverted. The --bad change
+# inverts the enable of the same gate instead.
+original=".enable(port0_hit || port1_hit || clk_reset),"
+if (( bad )); then
+  mutated=".enable(((index == 59) ? 1'b0 : (port0_hit || port1_hit)) || clk_reset),"
+else
+  mutated=".enable(port0_hit || port1_hit || clk_reset),"
+fi
+mutate rtl/jxl_bsd_cost_regfile.sv jxl_bsd_cost_regfile "$original" "$mutated" "$work/cost_regfile_step.sv"
+if (( bad )); then
+  cp "$work/cost_regfile_step.sv" "$work/cost_regfile_mutant.sv"
+else
+  FROM=".clk(clk)," python3 - "$work/cost_regfile_step.sv" "$work/cost_regfile_mutant.sv" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+if text.count(".clk(clk),") != 1:
+    sys.exit("prove_mutants: the clock gate's clock pin is not found exactly once")
+open(sys.argv[2], "w").write(text.replace(".clk(clk),", ".clk((index == 59) ? ~clk : clk),"))
+PY
+fi
+prove cost_regfile_gate_clock cost_regfile_equiv two_edges \
+  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_cost_regfile.sv "$work/cost_regfile_mutant.sv" tests/formal/cost_regfile_equiv.sv
+
+if (( failed )); then
+  echo "prove_mutants: FAIL"
+  exit 1
+fi
+echo "prove_mutants: PASS"
