@@ -85,9 +85,9 @@ prove() {
   timeout $((limit_seconds + 60)) yosys-abc -c "read_aiger $dir/model.aig; fold; strash; &get; &scorr; &put; pdr -T $limit_seconds" \
     > "$dir/abc.log" 2>&1 || true
   if grep -q "Property proved" "$dir/abc.log"; then
-    echo "prove_mutants: $name: EQUIVALENT ($(grep -o 'Property proved.*' "$dir/abc.log"))"
+    echo "prove_mutants: $name: PROVED ($(grep -o 'Property proved.*' "$dir/abc.log"))"
   elif grep -qE "was asserted in frame|Output [0-9]+ .*asserted" "$dir/abc.log"; then
-    echo "prove_mutants: $name: NOT EQUIVALENT ($(grep -oE 'Output [0-9]+ .*asserted in frame [0-9]+' "$dir/abc.log" | head -1))"
+    echo "prove_mutants: $name: DIFFERS ($(grep -oE 'Output [0-9]+ .*asserted in frame [0-9]+' "$dir/abc.log" | head -1))"
     failed=1
   else
     echo "prove_mutants: $name: UNDECIDED"
