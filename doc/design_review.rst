@@ -281,7 +281,10 @@ plants each patch in a copy of the project and requires the named bench run
 to fail with it while it passes on the clean RTL. Every patch of rows 1 to
 6 and R2 to R6 was caught by ``signoff run --only faults``, and R4's patch
 by two runs (see the run record "Clean-checkout build and sign-off", run
-release-2).
+release-2). Since the reset runs start from random register values, row
+4's patch is planted once for each reset run, and all 14 rows of rows 1 to
+6 and R2 to R6 were caught in run faults-r1 (run record "Bench weaknesses
+and surviving mutants").
 
 The case ``bypass`` runs in ``fractions`` after that run's own case,
 because the bench already has the twelve runs that sign-off allows. The
@@ -292,17 +295,26 @@ merges take their base from the operand register, and every run but
 ``idle_commit`` fails with it. ``make bypass-count-bad`` counts the
 bypassed merges with it applied and must fail.
 
-====  ============================  =====================  =============================================
+The sign-off names a run after all of its plusargs, so the reset runs are
+named ``test=reset_clk,verilator+rand+reset+2`` and so on, and the
+backpressure run ``test=backpressure,verilator+error+limit+100``. The
+table below gives the ``+test`` argument alone.
+
+====  ============================  =====================  ===========================================
 row   patch                         run that fails         first failure
-====  ============================  =====================  =============================================
+====  ============================  =====================  ===========================================
 1     ``early_coef_ready``          ``flat``               ``wc_`` word mismatch
 2     ``early_field_refill``        ``backpressure``       step of tile 2 accepted before tile 0's
                                                            ``dec_tlast``
 3     ``mid_tile_commit``           ``tables``             ``CTRL.COMMIT`` read 0 in mid-tile
-4     ``layer_survives_reset``      ``reset_clk``          error status after reset, wrong decisions
+4     ``layer_survives_reset``      ``reset_clk``,         ``reset_clk``: ``STATUS`` read 1 after the
+                                    ``reset_apb`` and      core reset. The others: layer 1 of tile 1
+                                    ``reset_min``          started before tile 0 had left on ``wc_``
 5     ``registered_wc_ready``       ``backpressure``       ``wc_`` word changed before it moved
 6     ``reset_read_data``           ``reset_min``          read during reset returned zero
-R2    ``tile_before_field``         ``backpressure``       field-bank assertion in the RTL
+R2    ``tile_before_field``         ``backpressure``       field-bank assertion in the RTL, then the
+                                                           bench's check that tile 3 started after 0
+                                                           of its 64 steps
 R3    ``greedy_partition``          ``partition``          ``wc_`` and decision mismatches
 R4    ``truncated_distortion``      ``partition`` and      ``wc_`` and decision mismatches
                                     ``fractions``
@@ -311,18 +323,97 @@ R6    ``idle_commit_missed``        ``idle_commit``        ``CTRL.COMMIT`` still
 M1    ``saturated_candidate_wins``  ``fractions``          ``wc_`` word mismatch in tile 5 of ``bypass``
 M2    ``tree_carry_compare``        ``fractions``          ``wc_`` word mismatch in tile 3 of ``bypass``
 none  ``no_bypass``                 ``fractions``          decision mismatch in the ``fractions`` case
-====  ============================  =====================  =============================================
+====  ============================  =====================  ===========================================
 
-These runs showed three weaknesses of the bench. The last two stay open.
+These runs showed three weaknesses of the bench, and each has been answered.
 
 * ``saturation`` and ``workload`` pass with R4's fault, because their
   distortions are too large for the lost fractions to change a decision,
   and the run ``fractions`` was added to catch it.
-* R2 is caught by the field buffer's own assertion, which stops the run
-  before the bench's check of the field order is reached.
-* Row 4's fault leaves a register without reset. The runs other than
-  ``reset_clk`` pass because Verilator starts every register at zero.
+* R2 was caught only by the field buffer's own assertion, which stopped the
+  run before the bench's check of the field order was reached. The run
+  ``backpressure`` now passes ``+verilator+error+limit+100``, so it goes on
+  after an assertion and still fails on it. With R2's patch the assertion
+  fires at 57,738 ns and the bench reports "tile 3 started after only 0 of
+  its 64 steps had moved" at 57,746.5 ns. A second bench check compares the
+  step of every decision word with the step that the field source sent for
+  that tile at the anchor. It reports at 73,561.5 ns that the first
+  decision of tile 3 carries the step of tile 1.
+* Row 4's fault leaves a register without reset, and Verilator started every
+  register at zero, so only ``reset_clk`` failed. The three reset runs now
+  pass ``+verilator+rand+reset+2``, which starts every register and memory of
+  the model from a random value. The seed is the one on the sign-off's
+  command line (``+verilator+seed+1``), and the bench prints it at time zero
+  ("register start state: random, seed 1"). All three reset runs fail with
+  the patch, and all 12 runs pass without it.
+
+These weaknesses remain.
+
+* The other nine runs still start from zero in ``bench``. Every run could
+  take the random start, but a plusarg given in ``design.json`` comes after
+  the sign-off's own, so it would also replace the all-ones start of
+  ``gatesim`` and ``mutants`` in every run. It does so now in the three
+  reset runs, which start from random values in those checks too.
+* Each reset run sees one random start, from seed 1. The bench reads the
+  first ``+verilator+seed`` on the command line, which is the one Verilator
+  uses only as long as no plusargs entry adds a second one.
+* The RTL assertions still end every run but ``backpressure`` at their
+  first failure, so in those runs the bench's own checks are not reached
+  after one. ``tables`` and ``reset_apb`` fail on R2's patch by a ``wc_``
+  word mismatch before any assertion fires.
 
 Rows 7 to 10 and R1 are covered by layout runs or by the model, and have
 no planted fault. Undoing R1 would need a step fetch for each position,
 which is a redesign rather than a patch.
+
+Surviving mutants
+-----------------
+
+The ``mutants`` check of release-2 caught 27 of 30 mutants. No bench run
+can tell two of the three survivors apart from the design, so each is shown
+equivalent at the ports of its own module by ``scripts/prove_mutants.sh``
+(``make prove-mutants``). The script builds the unmutated and the mutated
+module side by side, starts every register at zero as the sign-off's own
+proofs do, and proves with signal correspondence and PDR in ABC that no
+compared output differs. It fails when a proof finds a difference, or ends
+without a verdict. ``make prove-mutants-bad`` swaps in a nearby mutant that
+does change an output, and both proofs then fail. The figures come from
+run prove-r1 in the run record "Bench weaknesses and surviving mutants".
+
+======  ===============================  ======================================  ==========================
+mutant  change                           why no run sees it                      proof (run prove-r1)
+======  ===============================  ======================================  ==========================
+10      ``jxl_bsd_field_buffer.sv:103``  Bank 0 stays ``FULL`` instead of        equivalent, 75 s
+        ``use_bank`` stuck at 1 in the   ``LANES`` from tile begin to rotate.
+        bank 0 copy of                   ``next_bank_full`` looks at the other
+        ``use_bank == 1'(bank)``         bank until then, and ``qf_tready``
+                                         only asks whether a bank is ``FREE``.
+18      ``jxl_bsd_clock_gate.sv:9``      Entry 59 takes a write at the falling   equal except in the low
+        clock inverted at the gate of    edge instead of the next rising one.    half of a cycle that
+        register-file entry 59           No unit samples it in that cycle.       writes entry 59, 35 s
+28      ``jxl_bsd_merge.sv:183``         not taken up here, because the merge    none
+        ``state == READ`` bit stuck      unit is being rebuilt
+======  ===============================  ======================================  ==========================
+
+Each proof holds under stated conditions, which you must keep in mind.
+
+* Mutant 10 is proved against free inputs that follow the hand-over order
+  of the tile control and the walker. A tile begins only on a full bank and
+  while no tile is in the lanes, a rotate follows each tile begin while the
+  walker is idle, and the walker signals done exactly once for each rotate,
+  never in its cycle. This order was taken from reading those two modules
+  and is not proved for the whole design. The unmutated module's four
+  hand-over assertions are part of the proof and hold under it.
+* Mutant 18 is proved with both clock edges and the clock-gate latch
+  modelled, every input driven from a flop on the rising edge and
+  ``scan_en`` at 0. It shows that the outputs of the two register files
+  differ only in the low half of a cycle that writes or resets entry 59.
+  That no unit samples them then rests on two facts. The merge unit samples
+  ``read_data`` only in its read state, and its assertion that no write is
+  pending there is checked in every bench run of the RTL. The two walks
+  sample ``type_map`` only on ``rotate``, which follows the last merge of
+  the tile, and this was argued from the tile control rather than proved.
+  With the comparison made in every instant, the same proof fails at its
+  second step, so the inverted clock is seen by the model.
+* The sign-off still counts both as survivors, so its figure stays at 27
+  of 30.
