@@ -5,7 +5,8 @@ The planted faults of release-2 left two weaknesses of the bench open, and
 its ``mutants`` check left three survivors. This record covers the two
 weaknesses and two of the survivors. The third survivor, in the merge unit,
 is not taken up here because that unit is being rebuilt. The RTL is
-unchanged (frozen at 718e298), and every run below used 4 threads.
+unchanged (frozen at 718e298), and every run below used 4 threads or
+fewer.
 
 Register start state
 --------------------
@@ -83,11 +84,15 @@ R2's fault seen by a bench check               no                     yes (scrat
 fault rows caught                              12 of 12 (release-2)   14 of 14 (faults-r1)
 mutants caught                                 27 of 30 (release-2)   27 of 30 (mutants-r1)
 survivors proved equivalent                    0                      2 (prove-r1)
+line and branch coverage                       99.1%, 99.2%           99.1%, 99.2%
+                                               (release-2)            (coverage-r1)
 =============================================  =====================  =====================
 
-Runs bench-r1, faults-r1 and mutants-r1 are ``signoff run --only`` with
-``lock,design,bench``, ``faults`` and ``design,bench,mutants``. The
-release bars, coverage and ``gatesim`` were not run. ``gatesim`` needs the
+Runs bench-r1, faults-r1, mutants-r1 and coverage-r1 are ``signoff run
+--only`` with ``lock,design,bench``, ``faults``, ``design,bench,mutants``
+(at 3 threads, beside a proof) and ``design,bench,coverage``. The lock
+read N/A, because the clone had no locked files beside it. The release
+bars and ``gatesim`` were not run. ``gatesim`` needs the
 synthesized and final netlists, which this work did not rebuild, so the
 random start of the reset runs has not been seen on gates. The proof of
 survivor 18 assumes that no register-file write falls in the cycle of
