@@ -270,7 +270,9 @@ the section as it stands.
 The reviewer also recomputed the 42 bypassed merges a tile, the cost
 spacing and the loop's delay at SS (about 420 ps) and found no fault in
 them, nor in ties between the partitions or between a square and its
-best tiling.
+best tiling. The built loop is slower than that estimate, 711 ps from
+clock pin to D pin after clock-tree synthesis (run cts-m1), and still
+closes with 211 ps to spare.
 
 Planted faults
 --------------

@@ -172,13 +172,14 @@ bits (Lindkvist and Andersson, "Techniques for Fast CMOS-based Conditional
 Sum Adders", sections 4 and 6, on prefix structures for carries and
 conditional sums).
 
-The loop at SS counts about 60 ps clock to output, 30 ps for the bypass
-select, 40 ps for the carry-save row, 25 ps for generate and propagate,
-five prefix levels of about 25 ps, 25 ps for the win term, 25 ps to buffer
-it to the 20 selects and 30 ps for the select, plus 30 ps setup and the
-30 ps setup uncertainty. That is about 420 ps of the 1,000 ps period, which
-leaves more than half the cycle for wires and load. The sum path is about
-15 ps longer. Placed and routed figures are kept in the run records.
+At SS the loop has 945 ps for clock to output and logic, after the 30 ps
+setup uncertainty and about 25 ps of setup time. Its path is the merge
+register, the bypass select, the carry-save row, the carry tree, the win
+term and its fanout to the 20 selects, and the select, about a dozen cells
+of 20 to 100 ps each at SS. After the clock trees were built in the first
+run of this merge unit (run cts-m1), the path took 711 ps from clock pin
+to D pin and had 211 ps of slack. The routed figures are in the run record
+"One-cycle merge loop".
 
 All lanes feed one block at a time, so the costs of a layer arrive at least
 ``floor(64 / LANES)`` cycles apart (21 at ``LANES`` = 3, and 10 at
