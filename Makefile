@@ -134,15 +134,25 @@ $(OUT)/final.gds: $(OUT)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || (tail -20 $(OUT)/logs/gds.log; exit 1)
 	@grep -q "ERROR\|Error" $(OUT)/logs/gds.log && (grep "ERROR\|Error" $(OUT)/logs/gds.log; rm -f $@; exit 1) || true
 
-# Hand-off views for the encoder top, one timing view a corner
+# Hand-off views for the encoder top: one timing view a corner, and the
+# constraints written from the final database, one mode a session. The
+# folder is emptied first, so that no view of an earlier run is left.
 HANDOFF = build/handoff
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = jxl_bsd.gds jxl_bsd.lef jxl_bsd_SS.lib jxl_bsd_TT.lib jxl_bsd_FF.lib jxl_bsd.v jxl_bsd.spef \
+  $(foreach mode,$(HANDOFF_MODES),jxl_bsd_$(mode).sdc) jxl_bsd_pins.csv jxl_bsd_straps.csv
 handoff: $(OUT)/final.gds
+	rm -rf $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(OUT)/logs/handoff.log flow/stages/handoff.tcl
 	for corner in SS TT FF; do \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(OUT)/logs/timing_model_$$corner.log \
 	    flow/stages/timing_model.tcl || exit 1; \
 	done
 	rm -f $(HANDOFF)/timing_model_*.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode $(OPENROAD) -log $(OUT)/logs/handoff_sdc_$$mode.log \
+	    flow/stages/handoff_sdc.tcl || exit 1; \
+	done
 	ls -l $(HANDOFF)
 
 # Own checks of the floorplan and of the flow's logs
