@@ -17,7 +17,8 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff own-checks bypass-count bypass-count-bad check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad own-checks bypass-count bypass-count-bad \
+  check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
   prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
 
@@ -155,6 +156,25 @@ handoff: $(OUT)/final.gds
 	done
 	ls -l $(HANDOFF)
 
+# List the views with their sizes, and fail on a missing or empty one
+handoff-list:
+	@status=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF)/$$view ]; then ls -l $(HANDOFF)/$$view; \
+	  else echo "handoff: $$view missing or empty"; status=1; fi; \
+	done; exit $$status
+
+# The hand-off constraints read with the final netlist, Liberty and SPEF in
+# a fresh OpenSTA session, for each mode and corner. The -bad target renames
+# one port in a copy of the func constraints and must fail.
+CHECK_SDC = CHECK_VIEWS=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads $(THREADS)
+check-handoff-sdc:
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in SS TT FF; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_SDC) scripts/check_handoff_sdc.tcl || status=1; \
+	done; done; exit $$status
+
+check-handoff-sdc-bad:
+	CHECK_MODE=func CHECK_CORNER=TT CHECK_BAD=1 $(CHECK_SDC) scripts/check_handoff_sdc.tcl
+
 # Own checks of the floorplan and of the flow's logs
 check-floorplan: $(OUT)/placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -179,14 +199,18 @@ bench:
 early: $(OUT)/placed.odb
 	signoff run $(CONFIG) --early $(OUT)/placed.odb -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off: every stage to GDS, the command, then the project's
-# own checks of what the command does not measure. Each own check runs even
-# when an earlier one fails, and the target fails if any did.
+# The whole sign-off: every stage to GDS, the command, the project's own
+# checks of what the command does not measure, then the hand-off views and
+# the check of their constraints. Each step runs even when an earlier one
+# fails, the views are listed last, and the target fails if any step did.
 # SIGNOFF_FLAGS=--record writes the run's figures to the run record
 SIGNOFF_FLAGS ?=
 signoff: $(OUT)/final.gds
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jxl_bsd $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-list || status=1; \
 	exit $$status
 
 own-checks: $(OUT)/final.odb
