@@ -141,7 +141,7 @@ $(OUT)/final.gds: $(OUT)/final.odb
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = jxl_bsd.gds jxl_bsd.lef jxl_bsd_SS.lib jxl_bsd_TT.lib jxl_bsd_FF.lib jxl_bsd.v jxl_bsd.spef \
-  $(foreach mode,$(HANDOFF_MODES),jxl_bsd_$(mode).sdc) jxl_bsd_pins.csv jxl_bsd_straps.csv
+  $(foreach mode,$(HANDOFF_MODES),jxl_bsd_$(mode).sdc) jxl_bsd_pins.csv jxl_bsd_straps.csv jxl_bsd_scan_chains.txt
 handoff: $(OUT)/final.gds
 	rm -rf $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(OUT)/logs/handoff.log flow/stages/handoff.tcl

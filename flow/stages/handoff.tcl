@@ -13,6 +13,9 @@ write_abstract_lef -bloat_occupied_layers $views/jxl_bsd.lef
 file copy -force $out/final.v $views/jxl_bsd.v
 file copy -force $out/final.gds $views/jxl_bsd.gds
 
+# Scan chains as stitched, one flop a line from scan_in to scan_out
+file copy -force $out/reports/scan_chains.txt $views/jxl_bsd_scan_chains.txt
+
 # Parasitics from the kit's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/jxl_bsd.spef
@@ -54,9 +57,7 @@ close $file
 
 # Supply straps on M8 and M9, the block's supply pins, with the centre
 # line across the strap and the span along it
-set file [open $views/jxl_bsd_straps.csv w]
-puts $file "net,layer,direction,width_um,centre_um,from_um,to_um"
-set straps 0
+set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -67,14 +68,19 @@ foreach net {VDD VSS} {
         set line [list vertical [$box getDX] [expr {([$box xMin] + [$box xMax]) / 2.0}] [$box yMin] [$box yMax]]
       }
       lassign $line direction width centre from to
-      puts $file [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $net [[$box getTechLayer] getName] $direction \
-        [expr {double($width) / $dbu}] [expr {$centre / $dbu}] [expr {double($from) / $dbu}] [expr {double($to) / $dbu}]]
-      incr straps
+      lappend straps [list $net [[$box getTechLayer] getName] $direction [expr {double($width) / $dbu}] \
+        [expr {$centre / $dbu}] [expr {double($from) / $dbu}] [expr {double($to) / $dbu}]]
     }
   }
 }
-close $file
-if {!$straps} {
+if {![llength $straps]} {
   error "handoff: no supply strap on M8 or M9"
 }
-step "handoff: wrote the LEF, netlist, GDS, SPEF, pin list and $straps M8 and M9 straps in $views"
+set file [open $views/jxl_bsd_straps.csv w]
+puts $file "net,layer,direction,width_um,centre_um,from_um,to_um"
+foreach strap [lsort -index 1 [lsort -index 0 [lsort -real -index 4 $straps]]] {
+  puts $file [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f" {*}$strap]
+}
+close $file
+set straps [llength $straps]
+step "handoff: wrote the LEF, netlist, GDS, scan chains, SPEF, pin list and $straps M8 and M9 straps in $views"
