@@ -350,12 +350,12 @@ on as the counters say.
 Clocks and resets
 -----------------
 
-======  ======  ==================  ================================
-clock   port    period              reset
-======  ======  ==================  ================================
-clk     clk     1.0 ns              ``rst_n``, active low
-pclk    pclk    10 ns, asynchronous ``presetn``, active low
-======  ======  ==================  ================================
+======  ======  ===================  ================================
+clock   port    period               reset
+======  ======  ===================  ================================
+clk     clk     1.0 ns               ``rst_n``, active low
+pclk    pclk    10 ns, asynchronous  ``presetn``, active low
+======  ======  ===================  ================================
 
 Each reset is synchronized in its own domain and is synchronous at every
 flop, because no ASAP7 scan flop has an asynchronous reset. Each reset
@@ -447,13 +447,13 @@ field buffer and output stages sit in the east third below the keep-out.
 The APB bridge and the reset synchronizers sit at the south edge next to
 their pins.
 
-============================  =====  =====================================
-pins                          edge   layer
-============================  =====  =====================================
-``coef_*``, ``qf_*``          west   M4, below the macro row
-``wc_*``, ``dec_*``           east   M4, below the keep-out
+==============================  =====  =====================================
+pins                            edge   layer
+==============================  =====  =====================================
+``coef_*``, ``qf_*``            west   M4, below the macro row
+``wc_*``, ``dec_*``             east   M4, below the keep-out
 ``p*``, clk, rst_n, ``scan_*``  south  M5
-============================  =====  =====================================
+==============================  =====  =====================================
 
 Signals route on M2 to M7, and clocks on M4 to M7.
 
