@@ -273,6 +273,17 @@ square ``S < B``          the square                I to best
 At most 256 + 3 x 768 = 2,560 copy cycles fall in one tile. Copies share
 the macros of ``I`` with incoming writes, which take precedence.
 
+The ``fakeram_256x128`` macro has one typical Liberty view, which the flow
+and sign-off use at SS and FF as well. To cover the missing corners the
+macros carry a cell-delay derate of 0.90 early and 1.10 late, twice the 5%
+that the cells carry on top of their own slow and fast views. The 10% is
+the sign-off rule for instances that have only a typical view and is not a
+characterized spread. It scales the macros' delays, while their setup and
+hold times stay typical at every corner. Every figure that rests on the
+macro's view is therefore an estimate: the setup and hold slack of paths
+into and out of the macros at each corner, the macros' share of the power,
+and the IR drop, which also assumes 3 mW a macro.
+
 Layer and tile gaps
 -------------------
 
@@ -466,7 +477,9 @@ the block's supply pins and land on the chip's M8 and M9 straps. The
 macros' M4 rails are strapped from M5 at a 5 um pitch. The V6 and V8 cut
 arrays use spread cut pitches (0.078 and 0.114 um) to keep the cut spacing
 rules. IR drop is judged at the slow corner (0.63 V, so 12.6 mV per rail)
-from the M9 pins, with 3 mW for each macro.
+from the M9 pins, with 3 mW for each macro. That macro power is assumed,
+not taken from a characterized view, so every IR drop figure of the block
+is an estimate.
 
 Clocks
 ------
