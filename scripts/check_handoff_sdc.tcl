@@ -57,13 +57,35 @@ puts "check_handoff_sdc: scanned $number lines of $sdc"
 # Leave out the kit's own Liberty warning 1212 (a timing group on an
 # output pin), as the platform's liberty_suppressions.tcl does in the flow
 suppress_msg 1212
+
+# The kit's clock gate (ICG) has its clock arc under a when condition on
+# ENA and SE. OpenSTA then passes no clock edge through a gate whose test
+# enable is held at 1, and leaves the registers behind it untimed in shift
+# mode. Read a run-time copy of each SEQ library without that condition,
+# as sign-off does.
+set condition {when : "(ENA) + (!ENA * SE)";}
+set copies {}
 foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  set library $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set stripped [string map [list $condition ""] $text]
+  if {[string length $stripped] == [string length $text]} {
+    fail "no clock-gate condition to remove in $library"
+  }
+  set copy [file join $temp check_handoff_sdc_[pid]_SEQ_$vt.lib]
+  set channel [open $copy w]
+  puts -nonewline $channel $stripped
+  close $channel
+  lappend copies $copy
+  read_liberty $copy
 }
+puts "check_handoff_sdc: clock-gate condition removed in [llength $copies] SEQ libraries"
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_verilog $views/jxl_bsd.v
 link_design jxl_bsd
@@ -137,6 +159,7 @@ foreach side {max min} {
     [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side]]
 }
 
+file delete {*}$copies
 if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD)} {
   file delete $sdc
 }
