@@ -44,6 +44,14 @@ file                         contents
                              the flops in shift order
 ===========================  ===================================================
 
+``make check-handoff-sdc`` reads each SDC with the final netlist, the
+kit's Liberty and the SPEF in a fresh OpenSTA session at each corner. It
+fails on any warning, any unmatched object and any unconstrained endpoint,
+and on a ``source`` command or an absolute path in the SDC. On the views of
+run eco-3 it passed in both modes at SS, TT and FF, and gave the
+sign-off's worst functional slacks (+48.7 ps setup at SS, +14.3 ps hold at
+FF).
+
 The timing views leave the ports' driving cell out of their arcs, because
 ``write_timing_model`` would otherwise add the driver's delay to every
 arc. Use the top's own drivers when you time the block through them.
@@ -185,6 +193,13 @@ at SS, TT and FF. The clocks are propagated there. If you time the block
 alone, read its netlist and SPEF with the SDC and keep the clocks
 propagated.
 
+The kit's clock gate (``ICGx1_ASAP7_75t_R``) has its clock arc under a
+``when`` condition on ``ENA`` and ``SE``. With ``scan_en`` held at 1 in
+shift mode, OpenSTA then passes no clock through the register-file gates
+and leaves 2,176 endpoints unconstrained (run eco-3). Sign-off, and the project's own
+check of the hand-off SDC, read a copy of the SEQ Liberty with that
+condition removed. Do the same when you time the shift mode in OpenSTA.
+
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
 10 fF on every output. Time any other driver or load at the top.
 
@@ -262,7 +277,8 @@ What was not checked
 --------------------
 
 * The hand-off SDC is checked with the final netlist, the kit's Liberty
-  and the block's SPEF in OpenSTA only. No other timing tool has read it.
+  (the clock-gate condition removed, see Port budgets) and the block's
+  SPEF in OpenSTA only. No other timing tool has read it.
 * The keep-out opening above M5 is not in the LEF (see North-east
   keep-out).
 * The timing views have not been compared against flat timing of the
