@@ -220,6 +220,7 @@ own-checks: $(OUT)/final.odb
 	scripts/scan_shift.sh || status=1; \
 	scripts/fourstate.sh || status=1; \
 	$(MAKE) --no-print-directory bypass-count || status=1; \
+	$(MAKE) --no-print-directory prove-mutants || status=1; \
 	exit $$status
 
 # Bypassed merges in every workload tile, counted by a checker bound into the
