@@ -13,7 +13,7 @@ CASE_LANES = 3
 NONE = 0xFFFFFFFF
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CASE_NAMES = ("workload", "flat", "partition", "tables", "idle_commit", "saturation", "errors", "defaults",
-              "fractions", "bypass")
+              "fractions", "bypass", "lane_end")
 
 # Table sets
 TABLES_A = {
@@ -773,6 +773,115 @@ EDGE_SITUATIONS = ("partition tie with a winning tall", "PT one below PW", "PT o
                    "overflowed partitions tie at the maximum", "saturated square loses")
 
 
+# Lane-end content
+
+# Weights in multiples of four make a residual of exactly one half cost a whole
+# number of units, so a region can carry such a term and still be priced exactly.
+TABLES_L = {
+    "rate": [0, 6, 11, 16, 21, 27, 34, 42, 52, 64, 80, 100],
+    "weight": [224, 200, 200, 216, 192, 192, 208, 180, 180, 240],
+    "bias": [0, 2, 2, 4, 6, 6, 8, 10, 10, 12],
+}
+
+LANE_END_TYPES = range(7)
+
+
+def odd_steps(rng, low, high):
+    return rng.sample(range(low | 1, high + 1, 2), model.POSITIONS)
+
+
+def lane_two_ends(vtype, lanes=CASE_LANES):
+    size = model.region_size(vtype)
+    count = len(model.layer_anchors(vtype))
+    return [region for region in range(count - 1) if ((region + 1) * size - 1) % lanes == 2]
+
+
+def heavy_coef(rng, step):
+    # Take an odd multiple of 2048 so that an odd step leaves a residual of exactly one half
+    factors = [factor for factor in range(1, 16, 2) if factor * step >= 2047]
+    coef = signed(rng, 2048 * rng.choice(factors))
+    _, length, top = model.quantize(coef, step)
+    if length != 11 or top != 128:
+        raise ValueError("coefficient %d at step %04x is not heavy" % (coef, step))
+    return coef
+
+
+def lane_end_region(rng, size, vtype, step, tables, target, heavy):
+    if not heavy:
+        return exact_region(rng, size, vtype, step, tables, target)
+    coef = heavy_coef(rng, step)
+    length, distortion = model.coef_terms(coef, step, tables["weight"][vtype])
+    units = tables["rate"][length] - tables["rate"][0] + distortion // 65536
+    coefs = exact_region(rng, size, vtype, step, tables, target - units)
+    if coefs[-1]:
+        raise ValueError("type %d at step %04x fills its last coefficient" % (vtype, step))
+    coefs[-1] = coef
+    return coefs
+
+
+def lane_end_layers(rng, steps, costs, tables):
+    layers = []
+    for vtype in range(model.TYPE_COUNT):
+        coefs = []
+        heavy = lane_two_ends(vtype) if vtype in LANE_END_TYPES else []
+        for region, anchor in enumerate(model.layer_anchors(vtype)):
+            coefs.extend(lane_end_region(rng, model.region_size(vtype), vtype, steps[anchor], tables,
+                                         costs[(vtype, anchor)], region in heavy))
+        layers.append(coefs)
+    return layers
+
+
+def lane_end_costs(rng, top):
+    costs = {}
+    set_blocks(costs, 0, [rng.randrange(240, 360) for _ in range(model.POSITIONS)])
+    patterns = shuffled_patterns(rng, 1)
+    patterns.update(shuffled_patterns(rng, 4))
+    patterns[(16, 0)] = top
+    winners = margin_levels(costs, patterns)
+    return costs, tiling_of(winners)
+
+
+def moved_costs(tile, tables, moved_types):
+    # Price every region, moving the last coefficient of each region that ends in
+    # lane 2 into the next region, as an accumulator that ends the region one lane
+    # early would. The coefficient keeps the step of its own region.
+    costs = {}
+    for vtype in range(model.TYPE_COUNT):
+        size = model.region_size(vtype)
+        anchors = model.layer_anchors(vtype)
+        weight = tables["weight"][vtype]
+        sums = []
+        for region, anchor in enumerate(anchors):
+            terms = [model.coef_terms(coef, tile["steps"][anchor], weight)
+                     for coef in tile["layers"][vtype][region * size:(region + 1) * size]]
+            sums.append([sum(tables["rate"][length] for length, _ in terms),
+                         sum(distortion for _, distortion in terms)])
+        if vtype in moved_types:
+            for region in lane_two_ends(vtype):
+                coef = tile["layers"][vtype][(region + 1) * size - 1]
+                length, distortion = model.coef_terms(coef, tile["steps"][anchors[region]], weight)
+                sums[region][0] -= tables["rate"][length]
+                sums[region][1] -= distortion
+                sums[region + 1][0] += tables["rate"][length]
+                sums[region + 1][1] += distortion
+        for region, anchor in enumerate(anchors):
+            rate_sum, distortion_sum = sums[region]
+            costs[(vtype, anchor)] = model.sat(tables["bias"][vtype] + rate_sum + distortion_sum // 65536)
+    return costs
+
+
+def changed_squares(costs, moved):
+    # Count the squares of each level whose partition, winners or square decision differ
+    _, _, log = model.decide(costs)
+    _, _, moved_log = model.decide(moved)
+    counts = {1: 0, 4: 0, 16: 0}
+    for entry, moved_entry in zip(log, moved_log):
+        fields = ("partition", "winners", "square_won")
+        if any(entry[field] != moved_entry[field] for field in fields):
+            counts[entry["span"]] += 1
+    return counts
+
+
 # Tiles
 
 def target_tile(rng, target, steps, base_length=3, soft=False):
@@ -868,6 +977,18 @@ def bypass_tiles(rng):
     return tiles
 
 
+def lane_end_tiles(rng):
+    tiles = []
+
+    # Leave level 32 to a tie and then to a lone top wide, so that the lower levels reach the tiling
+    for top in ("tie", "split"):
+        steps = odd_steps(rng, 0x0101, 0x03FF)
+        costs, target = lane_end_costs(rng, top)
+        tiles.append({"layers": lane_end_layers(rng, steps, costs, TABLES_L), "steps": steps,
+                      "costs": costs, "target": target})
+    return tiles
+
+
 # Stream faults for the errors case
 
 def corrupt_errors(beats, field):
@@ -906,6 +1027,7 @@ def case_specs():
                          "set1": TABLES_A, "keep_defaults": True}
     specs["fractions"] = {"seed": 109, "tiles": fraction_tiles, "set0": TABLES_F, "set1": TABLES_A}
     specs["bypass"] = {"seed": 110, "tiles": bypass_tiles, "set0": TABLES_M, "set1": TABLES_A}
+    specs["lane_end"] = {"seed": 111, "tiles": lane_end_tiles, "set0": TABLES_L, "set1": TABLES_A}
     return specs
 
 
@@ -1042,6 +1164,39 @@ def check_case(name, spec, tiles, results):
         for span, level in ((1, 8), (4, 16), (16, 32)):
             if not any(hits[situation][span] for situation in EDGE_SITUATIONS[:8]):
                 raise AssertionError("bypass has no edge square at level %d" % level)
+
+    # Show that moving each region's last coefficient out of lane 2 changes the decisions
+    if name == "lane_end":
+        layer_hits = {vtype: 0 for vtype in LANE_END_TYPES}
+        for index, (tile, result) in enumerate(zip(tiles, results)):
+            tables = tile_tables(spec, index)
+            if moved_costs(tile, tables, ()) != result["costs"]:
+                raise AssertionError("lane_end tile %d: the unmoved prices differ from the model" % index)
+            heavy = 0
+            for vtype in LANE_END_TYPES:
+                size = model.region_size(vtype)
+                anchors = model.layer_anchors(vtype)
+                for region in lane_two_ends(vtype):
+                    _, length, top = model.quantize(tile["layers"][vtype][(region + 1) * size - 1],
+                                                    tile["steps"][anchors[region]])
+                    heavy += length == 11 and top == 128
+            notes.append("tile %d: %d regions end in lane 2 with a last coefficient of 11 bits and "
+                         "a residual of one half" % (index, heavy))
+            for moved_types in [(vtype,) for vtype in LANE_END_TYPES] + [tuple(LANE_END_TYPES)]:
+                moved = moved_costs(tile, tables, moved_types)
+                counts = changed_squares(result["costs"], moved)
+                varblocks = model.walk(model.decide(moved)[0])
+                changed = len(set(varblocks) ^ set(result["varblocks"]))
+                label = "layer %d only" % moved_types[0] if len(moved_types) == 1 else "every layer"
+                notes.append("tile %d, moved in %s: squares decided otherwise at level 8 %d, 16 %d, 32 %d, "
+                             "%d varblocks differ" % (index, label, counts[1], counts[4], counts[16], changed))
+                if len(moved_types) == 1:
+                    layer_hits[moved_types[0]] += changed
+                elif not changed:
+                    raise AssertionError("lane_end tile %d decides the same with the coefficients moved" % index)
+        missed = [str(vtype) for vtype, hits in layer_hits.items() if not hits]
+        if missed:
+            raise AssertionError("lane_end: a move in layer %s alone changes no decision" % ", ".join(missed))
     return notes
 
 
