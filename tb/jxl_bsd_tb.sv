@@ -1056,6 +1056,9 @@ module jxl_bsd_tb;
     // Run the merge-loop edges after the fractions
     if (test_name == "fractions") next_case = "bypass";
 
+    // Run the lane-end case after the saturation
+    if (test_name == "saturation") next_case = "lane_end";
+
     #0.1;
     void'($urandom(run_hash + 1));
     note($sformatf("clk period %0.3f ns, pclk phase %0.3f ns", clk_period, pclk_phase));
