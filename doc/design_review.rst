@@ -364,6 +364,24 @@ These weaknesses remain.
   after one. ``tables`` and ``reset_apb`` fail on R2's patch by a ``wc_``
   word mismatch before any assertion fires.
 
+The mutant check found one more weakness after the merge unit was rebuilt.
+Mutant 30 of the draw ties bit 1 of ``in_end_lane`` low in the
+accumulator's compare for lane 2, so the last coefficient of every region
+that ends in lane 2 is added to the next region. It survived every run. In
+``partition``, ``fractions`` and ``bypass``, whose squares have margins of
+one, that coefficient is always zero. The other cases move terms of up to
+317 units, but their costs are too far apart, and the model gives the same
+tiling with the coefficients moved in every tile of the ten earlier cases.
+The case ``lane_end`` ends each such region of layers 0 to 6 with a
+coefficient of 11 bits and a residual of one half, on squares with margins
+of one, and runs in ``saturation`` after that run's own case. Its
+generator fails unless moving these coefficients changes the tiling in the
+model. With the case in place,
+``signoff run --only design,bench,coverage,mutants`` at commit c8780a9
+caught the mutant in ``saturation`` (first decision of the ``lane_end``
+case), and 28 of 30 mutants of the full draw and 20 of 20 of the control
+draw were caught.
+
 Rows 7 to 10 and R1 are covered by layout runs or by the model, and have
 no planted fault. Undoing R1 would need a step fetch for each position,
 which is a redesign rather than a patch.
