@@ -377,7 +377,7 @@ coefficient of 11 bits and a residual of one half, on squares with margins
 of one, and runs in ``saturation`` after that run's own case. Its
 generator fails unless moving these coefficients changes the tiling in the
 model. With the case in place,
-``signoff run --only design,bench,coverage,mutants`` at commit c8780a9
+``signoff run --only design,bench,coverage,mutants`` at commit a6e1e83
 caught the mutant in ``saturation`` (first decision of the ``lane_end``
 case), and 28 of 30 mutants of the full draw and 20 of 20 of the control
 draw were caught.
