@@ -18,7 +18,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad own-checks bypass-count bypass-count-bad \
-  check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs \
+  check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
   prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
 
@@ -252,6 +252,15 @@ check-clocks-bad: $(OUT)/final.odb
 # The chain check of the stitched database, for CI
 check-scan: $(OUT)/scanned.odb
 	CHECK_DB=$(OUT)/scanned.odb $(OPENROAD) scripts/check_final.tcl
+
+# Hold buffers of the clock-tree stage by endpoint class. HOLD_PATHS=N also
+# reports the N worst hold paths of each class with the buffers taken out.
+HOLD_PATHS ?= 0
+report-hold: $(OUT)/cts.odb
+	CHECK_DB=$(OUT)/cts.odb HOLD_PATHS=$(HOLD_PATHS) $(OPENROAD) -log $(OUT)/logs/hold_buffers.log scripts/hold_buffers.tcl
+
+report-hold-bad: $(OUT)/cts.odb
+	CHECK_DB=$(OUT)/cts.odb CHECK_BAD=1 $(OPENROAD) scripts/hold_buffers.tcl
 
 ci: check-floorplan check-scan check-logs early bench
 
