@@ -94,6 +94,158 @@ global_connect
 join_regfile_group
 detailed_placement
 
+# Reorder each scan chain by clock net, now that the leaf buffers and clock
+# gates exist. Stitched by location, half the links joined flops on two
+# clock nets, and the hold repair delayed most of those (run record "Hold
+# repair at the clock tree"). Each chain keeps its flops, its ends and its
+# synchronizer pairs. The flops of one clock net follow one another, nearest
+# first, each net is followed by the net with the nearest flop, and the net
+# of the last flop goes last.
+proc clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+proc trace_chain {block index} {
+  set in_buffer [$block findInst scan_in_buffer_$index]
+  set out_buffer [$block findInst scan_out_buffer_$index]
+  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+    error "cts: scan chain $index has no scan_in or scan_out buffer"
+  }
+  set chain {}
+  set net [[$in_buffer findITerm Y] getNet]
+  while {$net ne [[$out_buffer findITerm A] getNet]} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1 || [llength $chain] > 2000} {
+      error "cts: scan chain $index forks or breaks after [llength $chain] flops on [$net getName]"
+    }
+    lappend chain [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "cts: [[lindex $chain end] getName] ends scan chain $index without a net"
+    }
+  }
+  return $chain
+}
+
+proc nearest_first {units x y} {
+  set ordered {}
+  while {[llength $units]} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $units]} {incr i} {
+      lassign [[lindex $units $i 0] getLocation] unit_x unit_y
+      set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set unit [lindex $units $best]
+    lappend ordered $unit
+    set units [lreplace $units $best $best]
+    lassign [[lindex $unit end] getLocation] x y
+  }
+  return $ordered
+}
+
+proc count_crossings {chain} {
+  set count 0
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    if {[clock_net [lindex $chain $i-1]] ne [clock_net [lindex $chain $i]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set pclk_chain 8
+set chain_count 0
+while {[$block findInst scan_in_buffer_$chain_count] ne "NULL"} {
+  incr chain_count
+}
+set report [open $out/reports/scan_chains.txt w]
+puts $report "# Scan chains of jxl_bsd, written by flow/stages/cts.tcl"
+puts $report "# chain INDEX CLOCK LENGTH, then one flop a line from scan_in to scan_out"
+for {set c 0} {$c < $chain_count} {incr c} {
+  set chain [trace_chain $block $c]
+
+  # Group the flops by clock net, a synchronizer's first stage with its second
+  set groups {}
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set unit [list [lindex $chain $i]]
+    if {[string match "*sync.first_stage*" [[lindex $chain $i] getName]]} {
+      incr i
+      lappend unit [lindex $chain $i]
+    }
+    dict lappend groups [clock_net [lindex $unit end]] $unit
+  }
+  set first_unit [lindex [dict values $groups] 0 0]
+  set last_net [clock_net [lindex $chain end]]
+  set last_unit [lindex [dict get $groups $last_net] end]
+  set net_count [dict size $groups]
+
+  # Walk the flops of each net nearest first, then go on to the net with
+  # the nearest flop
+  set order {}
+  lassign [[lindex $first_unit 0] getLocation] x y
+  set net [clock_net [lindex $first_unit end]]
+  while {[dict size $groups]} {
+    set units [dict get $groups $net]
+    dict unset groups $net
+    set head [expr {$first_unit in $units ? [list $first_unit] : {}}]
+    set tail [expr {$net eq $last_net && $last_unit ne $first_unit ? [list $last_unit] : {}}]
+    set units [lmap unit $units {expr {$unit in [concat $head $tail] ? [continue] : $unit}}]
+    foreach unit [concat $head [nearest_first $units $x $y] $tail] {
+      lappend order {*}$unit
+      lassign [[lindex $unit end] getLocation] x y
+    }
+    set best_distance -1
+    dict for {other units} $groups {
+      if {$other eq $last_net && [dict size $groups] > 1} continue
+      foreach unit $units {
+        lassign [[lindex $unit 0] getLocation] unit_x unit_y
+        set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set net $other
+          set best_distance $distance
+        }
+      }
+    }
+  }
+
+  if {[lsort [lmap inst $order {$inst getName}]] ne [lsort [lmap inst $chain {$inst getName}]]} {
+    error "cts: scan chain $c lost or doubled flops in reordering"
+  }
+
+  # Relink: scan_in buffer, each QN to the next SI, last QN to the scan_out buffer
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+  }
+  set out_pin [[$block findInst scan_out_buffer_$c] findITerm A]
+  $out_pin disconnect
+  set previous [[[$block findInst scan_in_buffer_$c] findITerm Y] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $out_pin connect $previous
+
+  set clock [expr {$c == $pclk_chain ? "pclk" : "clk"}]
+  puts $report "chain $c $clock [llength $order]"
+  foreach inst $order {
+    puts $report [$inst getName]
+  }
+  step "cts: scan chain $c, [llength $order] flops on $net_count clock nets,\
+    [count_crossings $chain] links across two nets before reordering, [count_crossings $order] after"
+}
+close $report
+
 # Constraints again with the tree built: the port budgets now count from
 # the tree's mean arrival at the registers
 read_constraints
