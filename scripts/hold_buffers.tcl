@@ -99,7 +99,10 @@ proc classify {sink} {
     if {![llength $pin]} {
       error "hold_buffers: no pin $sink in the timing graph"
     }
-    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    # Search through a gate input, which ends no path, and to a timing check
+    set master [[[ord::get_db_block] findInst [regsub {/[^/]+$} $sink {}]] getMaster]
+    set side [expr {[$master isSequential] || [$master isBlock] ? "-to" : "-through"}]
+    set path [lindex [find_timing_paths $side $pin -path_delay min] 0]
     set from_port 0
     if {$path ne ""} {
       set from_port [[get_property $path startpoint] is_top_level_port]
@@ -108,7 +111,7 @@ proc classify {sink} {
       set class input_port
     } elseif {[regexp {/SI$} $sink]} {
       set class scan_input
-    } elseif {[[[ord::get_db_block] findInst [regsub {/[^/]+$} $sink {}]] getMaster] isBlock]} {
+    } elseif {[$master isBlock]} {
       set class macro_input
     } else {
       set class functional_data
@@ -204,7 +207,7 @@ if {$path_count > 0} {
       set channel [open $file [expr {$mode ? "a" : "w"}]]
       puts $channel "scan_en=$mode"
       close $channel
-      report_checks -path_delay min -to $pins -group_path_count $path_count -endpoint_path_count 1 \
+      report_checks -path_delay min -through $pins -group_path_count $path_count -endpoint_path_count 1 \
         -format full_clock_expanded -fields {fanout cap slew} >> $file
     }
     step "hold_buffers: $class paths in $file"
