@@ -87,8 +87,9 @@ proc chain_head {inst} {
 # hold path: scan input, input port, functional data, macro input or output
 # port
 set endpoint_class {}
+set checked {}
 proc classify {sink} {
-  global endpoint_class
+  global endpoint_class checked
   if {[dict exists $endpoint_class $sink]} {
     return [dict get $endpoint_class $sink]
   }
@@ -103,6 +104,9 @@ proc classify {sink} {
     set master [[[ord::get_db_block] findInst [regsub {/[^/]+$} $sink {}]] getMaster]
     set side [expr {[$master isSequential] || [$master isBlock] ? "-to" : "-through"}]
     set path [lindex [find_timing_paths $side $pin -path_delay min] 0]
+    if {$side eq "-to"} {
+      dict set checked $sink $pin
+    }
     set from_port 0
     if {$path ne ""} {
       set from_port [[get_property $path startpoint] is_top_level_port]
@@ -175,7 +179,7 @@ dict for {name unused} $heads {
   }
 }
 
-puts [format "%-16s %8s %10s" class buffers endpoints]
+puts [format "%-16s %8s %10s" class buffers pins]
 foreach class $classes {
   puts [format "%-16s %8d %10d" $class [dict get $buffers $class] [dict get $endpoints $class]]
 }
@@ -186,28 +190,34 @@ dict for {kinds count} $mixed_kinds {
 puts "chains: [dict size $heads]"
 puts "scan links behind hold buffers: $same_leaf on one clock net, $other_leaf across two"
 
-# Worst hold paths of each class with the hold buffers taken out again, in
-# both modes, with the clock paths expanded
+# Worst hold paths to the timing checks of each class with the hold buffers
+# taken out again, in both modes, with the clock paths expanded
 if {$path_count > 0} {
   set by_class {}
   dict for {sink class} $endpoint_class {
-    if {$class ne "output_port"} {
-      dict lappend by_class $class $sink
+    if {![dict exists $by_class $class]} {
+      dict set by_class $class {}
+    }
+    if {[dict exists $checked $sink]} {
+      dict lappend by_class $class [dict get $checked $sink]
     }
   }
   remove_buffers {*}[dict keys $hold]
   estimate_parasitics -placement
   foreach class [dict keys $by_class] {
     set file "$out/reports/hold_${class}_paths.rpt"
-    set pins [get_pins -quiet [dict get $by_class $class]]
-    if {![llength $pins]} continue
+    if {![llength [dict get $by_class $class]]} {
+      step "hold_buffers: no $class pin ends a timing path, so no paths are reported for it"
+      continue
+    }
+    set pins [dict get $by_class $class]
     foreach mode {0 1} {
       unset_case_analysis [get_ports scan_en]
       set_case_analysis $mode [get_ports scan_en]
       set channel [open $file [expr {$mode ? "a" : "w"}]]
       puts $channel "scan_en=$mode"
       close $channel
-      report_checks -path_delay min -through $pins -group_path_count $path_count -endpoint_path_count 1 \
+      report_checks -path_delay min -to $pins -group_path_count $path_count -endpoint_path_count 1 \
         -format full_clock_expanded -fields {fanout cap slew} >> $file
     }
     step "hold_buffers: $class paths in $file"
