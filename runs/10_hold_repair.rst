@@ -163,14 +163,14 @@ the rules of the specification on chain length, clocks and synchronizers
 hold as before. The stage writes the chain list for the scan-shift
 simulation again. Two orders were tried first:
 
-========  ==========================================  ============  ========  ===========
-run       order                                       links across  buffers   wire length
-========  ==========================================  ============  ========  ===========
-eco-3     by location (scan stage)                    4,303         6,474     340.2 mm
-H1        nets and flops in stitched order            870           3,821     354.2 mm
-H2        flops nearest first, nets in stitched order 870           4,065     348.6 mm
-hold-1    flops nearest first, nearest net next       870           4,077     347.7 mm
-========  ==========================================  ============  ========  ===========
+========  ============================================  ============  ========  ===========
+run       order                                         links across  buffers   wire length
+========  ============================================  ============  ========  ===========
+eco-3     by location (scan stage)                      4,303         6,474     340.2 mm
+H1        nets and flops in stitched order              870           3,821     354.2 mm
+H2        flops nearest first, nets in stitched order   870           4,065     348.6 mm
+hold-1    flops nearest first, nearest net next         870           4,077     347.7 mm
+========  ============================================  ============  ========  ===========
 
 Wire length is the placed half-perimeter length after the stage's last
 legalization. Hold-1 is the flow of commit 637a243. H1 needed the fewest
