@@ -1,5 +1,5 @@
 # Hold buffers by endpoint class
-# Usage: make report-hold [CHECK_DB=cts.odb] [CHECK_BAD=1] [HOLD_PATHS=N]
+# Usage: make report-hold [HOLD_PATHS=N], make report-hold-bad
 
 source flow/stages/timing.tcl
 
@@ -202,7 +202,10 @@ if {$path_count > 0} {
       dict lappend by_class $class [dict get $checked $sink]
     }
   }
-  remove_buffers {*}[dict keys $hold]
+  # Name the buffers: remove_buffers without arguments takes out every buffer
+  if {[dict size $hold]} {
+    remove_buffers {*}[dict keys $hold]
+  }
   estimate_parasitics -placement
   foreach class [dict keys $by_class] {
     set file "$out/reports/hold_${class}_paths.rpt"
