@@ -153,7 +153,7 @@ inputs were not traced. Neither class was changed here.
 Fix
 ---
 
-Commit 637a243 reorders each chain at the clock-tree stage, after the
+Commit 150df87 reorders each chain at the clock-tree stage, after the
 tree and the macro leaf buffers are built and before the repair. Each
 chain is traced from its ``scan_in`` buffer and relinked so that the flops
 of one clock net follow one another, nearest first, and each net is
@@ -173,7 +173,7 @@ hold-1    flops nearest first, nearest net next         870           4,077     
 ========  ============================================  ============  ========  ===========
 
 Wire length is the placed half-perimeter length after the stage's last
-legalization. Hold-1 is the flow of commit 637a243. H1 needed the fewest
+legalization. Hold-1 is the flow of commit 150df87. H1 needed the fewest
 buffers but added the most wire, so the nearest-first order was kept.
 
 Result
