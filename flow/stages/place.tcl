@@ -56,7 +56,26 @@ step "place: global placement"
 set density 0.60
 global_placement -skip_io -skip_nesterov_place -density $density
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+
+# Hide the input ports without loads from the placer. OpenSTA gives such a
+# port minus its input delay as slack (-4.5 ns on pwdata[31:8]), and the
+# placer scales every net's weight from the worst driver slack, so the
+# critical nets got almost none. The ports carry no path, and the
+# exception is removed again before repair.
+set unloaded_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    lappend unloaded_inputs [$bterm getName]
+  }
+}
+step "place: [llength $unloaded_inputs] input ports without loads left out of placement timing"
+if {[llength $unloaded_inputs]} {
+  set_false_path -from [get_ports $unloaded_inputs]
+}
 global_placement -density $density -routability_driven -timing_driven
+if {[llength $unloaded_inputs]} {
+  unset_path_exceptions -from [get_ports $unloaded_inputs]
+}
 
 # Give every constant load its own tie cell beside it. Synthesis leaves one
 # tie cell of each kind for the whole block, and repair_design leaves
