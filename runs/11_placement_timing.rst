@@ -141,14 +141,37 @@ placer does not see with ideal clocks. The placer's view of timing is
 now right, but on this design its stronger weights bought 5.3 ps at
 placement and lost 7.5 ps at global route, with 3.4% more wire.
 
+Trial W2
+--------
+
+Trial W2 repeated place-9 with the weights capped at 2
+(``-timing_driven_net_weight_max 2``) and took it to global route in the
+same way. The cap was not committed.
+
+==========================================  ==============  ==============
+figure                                      place-9         W2
+==========================================  ==============  ==============
+placer worst slack, iteration 2             +122.2 ps       +107.4 ps
+routing overflow estimate (GPL-0041)        2.16, 63 tiles  1.23, 40 tiles
+legalized HPWL                              332.1 mm        319.9 mm
+repaired placed setup                       +96.3 ps        +100.2 ps
+setup after clock-tree repair               +40.2 ps        +33.3 ps
+global route wire length                    552.8 mm        535.1 mm
+setup at global route                       +25.0 ps        +29.8 ps
+hold at global route                        +15.1 ps        +15.0 ps
+==========================================  ==============  ==============
+
+W2 keeps eco-3's wire length and placement overflow and places 9.2 ps
+better than eco-3, but it too ends below eco-3's +32.5 ps at global
+route. Differences of a few picoseconds after the clock trees are within
+what one run tells, so neither setting is shown to help the routed
+design.
+
 Not checked
 -----------
 
 Detailed routing, the ECO, sign-off and the project's own checks were
 not run on place-9, and neither was shift-mode timing during placement.
-A lower ceiling for the weights (``-timing_driven_net_weight_max``) was
-not tried.
-
 The scan enable still enters the placer's routability estimate as one
 unbuffered net of 8,891 pins (GRT-0281), because it is buffered only
 after global placement. That was not changed here.
