@@ -127,10 +127,12 @@ eco-3 had no cell and no signal wire there on any layer. The supply grid
 does cross it: M6 and M7 straps of both nets, and one VSS strap each on
 M8 and M9, pass through the corner.
 
-The abstract LEF obstructs every layer over the whole outline, the
-keep-out included, so the top's router will not enter the keep-out as the
-views stand. Routing the monitor there needs a LEF with an opening on M6
-and above between the straps, which this hand-off does not provide.
+The abstract LEF obstructs every layer over the outline except the
+keep-out on M1 to M5 and the threshold-voltage implant layers, which
+``flow/stages/handoff.tcl`` cuts out of the writer's obstructions. The
+monitor can therefore be placed in the corner and wired there below M6.
+M6 and above stay obstructed over the whole block, because the block's
+straps cross the corner on those layers.
 
 Clocks and resets
 -----------------
@@ -279,8 +281,8 @@ What was not checked
 * The hand-off SDC is checked with the final netlist, the kit's Liberty
   (the clock-gate condition removed, see Port budgets) and the block's
   SPEF in OpenSTA only. No other timing tool has read it.
-* The keep-out opening above M5 is not in the LEF (see North-east
-  keep-out).
+* The keep-out opening in the LEF has been read back as text only. No
+  placement or routing of a monitor in the corner has been tried with it.
 * The timing views have not been compared against flat timing of the
   block inside a top.
 * No capture mode of its own and no ATPG patterns are handed off.

@@ -22,3 +22,7 @@ trial-F2,08_whole_module_fence,718e298,3,placement,63428,,16.9,0,,,,31371,same f
 route-5,08_whole_module_fence,718e298,3,sign-off,63428,68929,48.6,0,9.5,0,0,31371,commit e874a23; routed clean in 8 iterations; 2 slew pins and 23 unbuffered input ports left
 eco-3,08_whole_module_fence,718e298,3,sign-off,63428,,48.7,0,14.3,0,0,31371,commit e8f2cd4; 24 input ports buffered and 156 repair buffers; rerouted clean; SIGNOFF PASS
 clean-1,09_clean_checkout,718e298,3,sign-off,63428,,48.7,0,14.3,0,0,31371,commit 067cd2c from a clean clone by make signoff; same databases as eco-3; SIGNOFF PASS and own checks pass
+place-9,11_placement_timing,718e298,3,global route,63428,,25.0,0,15.1,2.16,,31371,unloaded input ports left out of timing-driven placement; placer worst slack +110.4 ps instead of -4.5 ns; placed +96.3 ps; trial W2 (weight cap 2) +29.8 ps at global route
+hold-1,12_hold_repair,718e298,3,global route,63428,,20.5,0,15.0,0,,31371,commit 150df87; scan chains reordered by clock net at the clock tree; 4077 hold buffers at the clock-tree stage against 6474; figures at global route
+place-m1,13_merge_loop,f05089a,3,placement,61391,,93.5,0,,1.92,,31371,one-cycle merge unit through the earlier flow; merge loop +242.5 ps with ideal clocks
+route-m1,13_merge_loop,f05089a,3,detailed route,61391,,27.7,0,15.0,0,0,31371,same run to detailed routing; 7118 hold buffers at the clock tree (4442 on scan inputs); loop +210.6 ps after the clock tree; routed clean in 5 iterations; slack at global route

@@ -10,6 +10,43 @@ file mkdir $views
 # Abstract, netlist and layout. The constraints are written by
 # handoff_sdc.tcl, one mode a session.
 write_abstract_lef -bloat_occupied_layers $views/jxl_bsd.lef
+
+# Open the north-east keep-out below M6 in the abstract. The writer
+# obstructs each layer over the whole outline, but the keep-out holds the
+# encoder's monitor, which the top places there and wires below M6.
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set keepout_x [expr {$width - 20.0}]
+set keepout_y [expr {$height - 20.0}]
+set whole [format "RECT  0 0 %g %g ;" $width $height]
+set open_layers {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5}
+set lef [open $views/jxl_bsd.lef]
+set lines [split [read $lef] "\n"]
+close $lef
+set layer ""
+set opened {}
+set edited {}
+foreach line $lines {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+    set layer $name
+  }
+  if {$layer in $open_layers && [string trim $line] eq $whole} {
+    set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+    lappend edited [format "%sRECT  0 0 %g %g ;" $indent $width $keepout_y]
+    lappend edited [format "%sRECT  0 %g %g %g ;" $indent $keepout_y $keepout_x $height]
+    lappend opened $layer
+    continue
+  }
+  lappend edited $line
+}
+if {[lsort $opened] ne [lsort $open_layers]} {
+  error "handoff: keep-out opened on [lsort $opened] of [lsort $open_layers] in the LEF"
+}
+set lef [open $views/jxl_bsd.lef w]
+puts -nonewline $lef [join $edited "\n"]
+close $lef
+step "handoff: keep-out opened below M6 in the LEF, on [llength $opened] layers"
 file copy -force $out/final.v $views/jxl_bsd.v
 file copy -force $out/final.gds $views/jxl_bsd.gds
 
