@@ -412,7 +412,9 @@ Scan
 
 In ``shift`` mode ``scan_en`` is 1 and clk and pclk both run at 10 ns.
 Nine chains (``scan_in[8:0]`` to ``scan_out[8:0]``) are stitched by
-location after placement. Chains 0 to 7 split the clk flops into eight
+location after placement, and the clock-tree stage reorders each chain so
+that the flops of one clock net follow one another (run record "Hold
+repair at the clock tree"). Chains 0 to 7 split the clk flops into eight
 stripes of equal count from west to east, and chain 8 holds the pclk
 domain. No chain mixes clocks or holds more than 1,200 flops. The block
 has 8,826 flops, 8,758 of them on clk (run record "Scan chains"), which
