@@ -106,6 +106,34 @@ proc clock_net {inst} {
   expr {$net eq "NULL" ? "" : [$net getName]}
 }
 
+# Scan inputs and ends that a link net reaches, directly or through the
+# buffers that the scan stage's repair put on long links
+proc link_loads {net out_buffer} {
+  set flops {}
+  set ends 0
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[$inst getName] eq [$out_buffer getName]} {
+        incr ends
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers [$inst getName]
+          lappend nets $output
+        }
+      }
+    }
+  }
+  list $flops $ends $buffers
+}
+
 proc trace_chain {block index} {
   set in_buffer [$block findInst scan_in_buffer_$index]
   set out_buffer [$block findInst scan_out_buffer_$index]
@@ -114,14 +142,11 @@ proc trace_chain {block index} {
   }
   set chain {}
   set net [[$in_buffer findITerm Y] getNet]
-  while {$net ne [[$out_buffer findITerm A] getNet]} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next [$iterm getInst]
-      }
-    }
-    if {[llength $next] != 1 || [llength $chain] > 2000} {
+  while 1 {
+    lassign [link_loads $net $out_buffer] next ends buffers
+    lappend ::link_buffers {*}$buffers
+    if {$ends == 1 && [llength $next] == 0} break
+    if {[llength $next] != 1 || $ends || [llength $chain] > 2000} {
       error "cts: scan chain $index forks or breaks after [llength $chain] flops on [$net getName]"
     }
     lappend chain [lindex $next 0]
@@ -165,6 +190,7 @@ proc count_crossings {chain} {
 }
 
 set pclk_chain 8
+set link_buffers {}
 set chain_count 0
 while {[$block findInst scan_in_buffer_$chain_count] ne "NULL"} {
   incr chain_count
@@ -245,6 +271,30 @@ for {set c 0} {$c < $chain_count} {incr c} {
     [count_crossings $chain] links across two nets before reordering, [count_crossings $order] after"
 }
 close $report
+
+# Remove link buffers that drive nothing after the relink
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach name [lsort -unique $link_buffers] {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} continue
+    set output [[$buffer findITerm Y] getNet]
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+    set again 1
+  }
+}
+step "cts: $removed scan link buffers left without loads removed"
 
 # Constraints again with the tree built: the port budgets now count from
 # the tree's mean arrival at the registers
