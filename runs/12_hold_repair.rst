@@ -267,3 +267,39 @@ Detailed routing, the ECO stage, extraction and ``signoff run`` were not
 run on the new chains, and the scan-shift simulation was not run on a
 final netlist. The input-port, macro and functional classes and the
 mixed buffers were not changed.
+
+On the one-cycle merge netlist
+------------------------------
+
+The first run of the one-cycle merge unit (route-m1) still used the
+location order. The release run clean-2 uses the reordering, and its
+first attempt stopped in the clock-tree stage::
+
+  Error: cts.tcl, 246 cts: scan chain 0 forks or breaks after 540 flops on _05124_
+
+The scan stage's ``repair_design`` had put a buffer (``wire7534``) on a
+long link, so the QN net of ``u_field_buffer.input_data[9]`` reached the
+next scan input only through it. Commit 2be525f traces each link through
+buffers and removes a buffer that drives nothing after the relink (one on
+this netlist). Counted by ``make report-hold`` on each clock-tree
+database:
+
+=====================================  ==============  ==============
+hold buffers at the clock-tree stage   route-m1        clean-2
+=====================================  ==============  ==============
+on scan inputs                         4,442           2,127
+on input ports                         371             420
+on functional data                     548             535
+on macro inputs                        398             226
+mixed                                  1,359           1,090
+total                                  7,118           4,398
+scan links behind hold buffers,        1,038 / 3,238   1,897 / 586
+one clock net / two
+setup at SS after repair               +20.7 ps        +24.0 ps
+hold at FF                             +14.5 ps        +14.8 ps
+=====================================  ==============  ==============
+
+The two runs also differ in placement (clean-2 has the placement fix of
+run record "Timing seen by global placement"), so the drop is not due to
+the reordering alone. The inserted count in the stage log is 7,125 and
+4,438. The report counts the buffers still present when the stage ends.
