@@ -175,3 +175,21 @@ not run on place-9, and neither was shift-mode timing during placement.
 The scan enable still enters the placer's routability estimate as one
 unbuffered net of 8,891 pins (GRT-0281), because it is buffered only
 after global placement. That was not changed here.
+
+On the one-cycle merge netlist
+------------------------------
+
+Run place-m1 placed the one-cycle merge netlist with the flow before
+this fix, and the release run clean-2 with it::
+
+  place-m1  [INFO GPL-0106] Timing-driven: worst slack -4.5e-09 (both iterations)
+  clean-2   [INFO GPL-0106] Timing-driven: worst slack 5.911914e-11
+  clean-2   [INFO GPL-0106] Timing-driven: worst slack 1.2766793e-10
+
+===============================  ==========  ==========
+figure                           place-m1    clean-2
+===============================  ==========  ==========
+placer worst slack               -4.5 ns     +59.1 ps, +127.7 ps
+routing overflow (GPL-0041)      1.92        1.59
+repaired placed setup at SS      +93.5 ps    +109.8 ps
+===============================  ==========  ==========
