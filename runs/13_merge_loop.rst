@@ -68,13 +68,17 @@ stage                        clock         loop slack  block slack   run
 ===========================  ============  ==========  ============  ====
 placed                       ideal         +242.5 ps   +93.5 ps      place-m1
 after clock-tree repair      propagated    +210.6 ps   +20.7 ps      route-m1
-routed, extracted            propagated    +308.5 ps   +174.4 ps     route-m1
+routed, own extraction       propagated    +308.5 ps   +174.4 ps     route-m1
+routed, flow's SPEF          propagated    +237.8 ps   +22.4 ps      clean-2
 ===========================  ============  ==========  ============  ====
 
-The routed row comes from the script's own extraction with the kit's
-rules and one corner loaded. It reads far more slack than the flow's
-extracted figures have on earlier databases, so it is kept only as a
-second opinion, and the sign-off figures below are the ones that count.
+The route-m1 row comes from the script's own extraction with one corner
+loaded, and its block slack is far above what the flow's extraction
+gives, so that row is not used. The clean-2 row reads the SPEF that the
+ECO stage extracts from the routed database of clean-2 (before its
+repair), and its block slack is the ECO stage's own figure (+22.4 ps at
+SS). There the loop runs from ``merge_result[7]`` to ``merge_result[13]``
+in 708.7 ps from clock pin to D pin.
 
 After clock-tree synthesis the loop runs through twelve cells::
 
