@@ -2,13 +2,12 @@ Integration notes
 =================
 
 ``jxl_bsd`` is one flat hard block on ASAP7, a square of 181.44 um in run
-eco-3. The side is recomputed from every synthesis, so take it from the
+clean-2. The side is recomputed from every synthesis, so take it from the
 ``SIZE`` line of the abstract LEF. You place the block in the encoder top
 with the transform engine abutting its west edge, and you route its east
 edge to the entropy coder. Its APB, clock, reset and scan pins are on the
 south edge. This page gives what the top must provide and what the
-hand-off contains. Figures marked with run eco-3 will change when the
-block is closed again. Where a generated file holds the current figure,
+hand-off contains. Figures are those of run clean-2, release 1.0. Where a generated file holds the current figure,
 that file is named and takes precedence.
 
 Hand-off views
@@ -48,8 +47,8 @@ file                         contents
 kit's Liberty and the SPEF in a fresh OpenSTA session at each corner. It
 fails on any warning, any unmatched object and any unconstrained endpoint,
 and on a ``source`` command or an absolute path in the SDC. On the views of
-run eco-3 it passed in both modes at SS, TT and FF, and gave the
-sign-off's worst functional slacks (+48.7 ps setup at SS, +14.3 ps hold at
+run clean-2 it passed in both modes at SS, TT and FF, and gave the
+sign-off's worst functional slacks (+15.6 ps setup at SS, +14.3 ps hold at
 FF).
 
 The timing views leave the ports' driving cell out of their arcs, because
@@ -61,7 +60,7 @@ Pins
 
 Every signal pin is on M4 or M5 at the die edge. ``jxl_bsd_pins.csv``
 gives the position of each, and the ``interface`` column groups them as in
-the table below. The counts are those of run eco-3.
+the table below. The counts are those of run clean-2.
 
 ============  =================================  =====  =====  ====  =====
 interface     ports                              edge   layer  in    out
@@ -94,7 +93,7 @@ Power grid
 
 The block's supply pins are its M8 and M9 straps. The chip's M8 and M9
 straps must land on them, at the same pitch and on the same centre lines.
-``jxl_bsd_straps.csv`` lists every strap of the current run. In run eco-3
+``jxl_bsd_straps.csv`` lists every strap of the current run. In run clean-2
 they were:
 
 =====  ==========  =====  =====  ================  ================  ======
@@ -120,10 +119,10 @@ North-east keep-out
 -------------------
 
 The top 20 x 20 um of the block's north-east corner (x and y from 161.44
-to 181.44 um in run eco-3) is kept free for the encoder's process and
+to 181.44 um in run clean-2) is kept free for the encoder's process and
 temperature monitor wiring. Inside it the block has a placement blockage,
 routing obstructions on M1 to M5 and no rows. The final layout of run
-eco-3 had no cell and no signal wire there on any layer. The supply grid
+clean-2 had no cell and no signal wire there on any layer. The supply grid
 does cross it: M6 and M7 straps of both nets, and one VSS strap each on
 M8 and M9, pass through the corner.
 
@@ -198,7 +197,8 @@ propagated.
 The kit's clock gate (``ICGx1_ASAP7_75t_R``) has its clock arc under a
 ``when`` condition on ``ENA`` and ``SE``. With ``scan_en`` held at 1 in
 shift mode, OpenSTA then passes no clock through the register-file gates
-and leaves 2,176 endpoints unconstrained (run eco-3). Sign-off, and the project's own
+and leaves 2,176 endpoints unconstrained (run eco-3, the release before
+1.0). Sign-off, and the project's own
 check of the hand-off SDC, read a copy of the SEQ Liberty with that
 condition removed. Do the same when you time the shift mode in OpenSTA.
 
@@ -208,43 +208,44 @@ The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
 Scan
 ----
 
-Nine chains are stitched by location. Chains 0 to 7 hold the clk flops in
+Nine chains are stitched by location, and the clock-tree stage reorders
+each chain so that the flops of one clock net follow one another. Chains 0 to 7 hold the clk flops in
 eight stripes from west to east, and chain 8 holds the pclk flops. Every
 chain starts and ends on the south edge. The lengths below come from the
-scan chain report of run eco-3. The current lengths and the shift order
+scan chain report of run clean-2. The current lengths and the shift order
 are in ``jxl_bsd_scan_chains.txt``.
 
 ======  ============================================  =====  ==========
 chain   ports                                         clock  flops
 ======  ============================================  =====  ==========
-0       ``scan_in[0]``, ``scan_out[0]``               clk    1,090
-1 to 3  ``scan_in[3:1]``, ``scan_out[3:1]``           clk    1,091 each
-4       ``scan_in[4]``, ``scan_out[4]``               clk    1,090
-5 to 7  ``scan_in[7:5]``, ``scan_out[7:5]``           clk    1,091 each
+0 to 3  ``scan_in[3:0]``, ``scan_out[3:0]``           clk    1,081 each
+4       ``scan_in[4]``, ``scan_out[4]``               clk    1,080
+5       ``scan_in[5]``, ``scan_out[5]``               clk    1,082
+6, 7    ``scan_in[7:6]``, ``scan_out[7:6]``           clk    1,081 each
 8       ``scan_in[8]``, ``scan_out[8]``               pclk   68
 ======  ============================================  =====  ==========
 
 To shift, hold ``scan_en`` high and run clk and pclk at 10 ns (100 MHz).
-The longest chain of run eco-3 therefore takes 1,091 cycles, 10.9 us, to
+The longest chain of run clean-2 therefore takes 1,082 cycles, 10.8 us, to
 load. ASAP7's scan flop has only an inverted output, so every flop of a
 chain inverts the data it passes on. The tester must allow for one
 inversion per flop between ``scan_in`` and the flop, and between the flop
 and ``scan_out``. Capture is timed only as the functional mode, with
 ``scan_en`` low at 1.0 GHz. No slower capture mode has constraints of its
-own. In run clean-1, which rebuilt eco-3's databases, the scan-shift
-simulation of the final netlist passed on all nine chains.
+own. In run clean-2 the scan-shift simulation of the final netlist passed on
+all nine chains.
 
 Power
 -----
 
-Sign-off gave 49.1 mW at SS in functional mode, with the activity of the
-bench's workload over 93.8 us (run eco-3). Of that, 35.1 mW is the six
+Sign-off gave 48.6 mW at SS in functional mode, with the activity of the
+bench's workload over 93.9 us (run clean-2). Of that, 35.1 mW is the six
 tile-buffer macros, from their typical Liberty and the 3 mW a macro that
 the sign-off configuration adds to each. The figure is an estimate for
 that reason (see Estimates).
 
 The static IR drop at SS, fed from the M9 pins with the same power, was
-1.20% on VDD (7.6 mV) and 0.76% on VSS (run eco-3), against a limit of
+1.21% on VDD (7.6 mV) and 0.75% on VSS (4.7 mV, run clean-2), against a limit of
 2% per rail. It rests on the same macro assumption and is an estimate
 too. The drop from the chip's bumps to the block's M9 pins is not
 included.
@@ -269,7 +270,8 @@ every corner. The following rest on the typical view and are estimates:
   the latency and the reference arrival. No port arc runs through a macro,
   because every port path starts or ends at a flop.
 
-Read in OpenSTA with the hand-off views of run eco-3 and the func SDC, the
+Read in OpenSTA with the hand-off views of run eco-3 (the release before
+1.0, not repeated on clean-2) and the func SDC, the
 worst paths into the macros had +189 ps of setup slack at SS and +14.9 ps
 of hold slack at FF. The worst paths out of the macros had +245 ps and
 +209 ps. The hold margin into the macros is therefore the figure that a

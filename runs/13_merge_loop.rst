@@ -70,6 +70,7 @@ placed                       ideal         +242.5 ps   +93.5 ps      place-m1
 after clock-tree repair      propagated    +210.6 ps   +20.7 ps      route-m1
 routed, own extraction       propagated    +308.5 ps   +174.4 ps     route-m1
 routed, flow's SPEF          propagated    +237.8 ps   +22.4 ps      clean-2
+final, hand-off SPEF         propagated    +235.1 ps   +15.6 ps      clean-2
 ===========================  ============  ==========  ============  ====
 
 The route-m1 row comes from the script's own extraction with one corner
@@ -78,7 +79,10 @@ gives, so that row is not used. The clean-2 row reads the SPEF that the
 ECO stage extracts from the routed database of clean-2 (before its
 repair), and its block slack is the ECO stage's own figure (+22.4 ps at
 SS). There the loop runs from ``merge_result[7]`` to ``merge_result[13]``
-in 708.7 ps from clock pin to D pin.
+in 708.7 ps from clock pin to D pin. On the final database, read with
+the hand-off SPEF, the loop keeps +235.1 ps, and the block's worst path
+(+15.6 ps, as sign-off reports it) is a register-file clock-gate enable
+from ``u_merge.read_address``, not the loop.
 
 After clock-tree synthesis the loop runs through twelve cells::
 

@@ -26,3 +26,6 @@ place-9,11_placement_timing,718e298,3,global route,63428,,25.0,0,15.1,2.16,,3137
 hold-1,12_hold_repair,718e298,3,global route,63428,,20.5,0,15.0,0,,31371,commit 150df87; scan chains reordered by clock net at the clock tree; 4077 hold buffers at the clock-tree stage against 6474; figures at global route
 place-m1,13_merge_loop,f05089a,3,placement,61391,,93.5,0,,1.92,,31371,one-cycle merge unit through the earlier flow; merge loop +242.5 ps with ideal clocks
 route-m1,13_merge_loop,f05089a,3,detailed route,61391,,27.7,0,15.0,0,0,31371,same run to detailed routing; 7118 hold buffers at the clock tree (4442 on scan inputs); loop +210.6 ps after the clock tree; routed clean in 5 iterations; slack at global route
+clean-2a,14_release,f05089a,3,clock tree,61385,,,,,,,31371,commit 850e21f from a clean clone; stopped in the clock-tree stage on a scan link through a repair buffer
+clean-2,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f by make signoff from a clean clone beside the locked files; 4398 hold buffers at the clock tree; 20 ports buffered and 175 cells changed by the ECO; SIGNOFF PASS and own checks pass
+release-3,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f; signoff run --release on the databases of clean-2; SIGNOFF PASS with 30 checks, lock, faults and record included
