@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 16339
+
+# Square outline at 52% starting utilization, frozen with the RTL: 177.12 um core on the 2.16 um grid, 181.44 um die
+[[goal]]
+figure = "die_area_um2"
+max = 32921
