@@ -17,6 +17,21 @@ sdc = ["flow/constraints/jxl_bsd_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Area and power recovery of release 1.1, against 65,194 routed cells,
+# 8,572 um2 of cells and 13.5 mW outside the macros in release 1.0
+[[goal]]
+figure = "placed_cells"
+max = 52000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6900
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.5
+
 # Scan flops, the scan enable tree and the chains come after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
