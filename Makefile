@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad own-checks bypass-count bypass-count-bad \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad check-lef-keepout check-lef-keepout-bad own-checks bypass-count bypass-count-bad \
   check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
   prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
@@ -175,6 +175,17 @@ check-handoff-sdc:
 check-handoff-sdc-bad:
 	CHECK_MODE=func CHECK_CORNER=TT CHECK_BAD=1 $(CHECK_SDC) scripts/check_handoff_sdc.tcl
 
+# The abstract read back by OpenROAD's LEF reader: M1 to M5 open over the
+# north-east keep-out and obstructed elsewhere, M6 to M9 obstructed over it,
+# and no pin there below M6. The -bad twin obstructs the keep-out on M3 in a
+# copy and must fail.
+CHECK_LEF = CHECK_VIEWS=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit
+check-lef-keepout:
+	$(CHECK_LEF) scripts/check_lef_keepout.tcl
+
+check-lef-keepout-bad:
+	CHECK_BAD=1 $(CHECK_LEF) scripts/check_lef_keepout.tcl
+
 # Own checks of the floorplan and of the flow's logs
 check-floorplan: $(OUT)/placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -210,6 +221,7 @@ signoff: $(OUT)/final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory check-lef-keepout || status=1; \
 	$(MAKE) --no-print-directory handoff-list || status=1; \
 	exit $$status
 
