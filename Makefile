@@ -253,14 +253,20 @@ check-clocks-bad: $(OUT)/final.odb
 check-scan: $(OUT)/scanned.odb
 	CHECK_DB=$(OUT)/scanned.odb $(OPENROAD) scripts/check_final.tcl
 
-# Hold buffers of the clock-tree stage by endpoint class. HOLD_PATHS=N also
+# Hold buffers by endpoint class, of the clock-tree stage or, with
+# HOLD_DB=final, of every stage in the final database. HOLD_PATHS=N also
 # reports the N worst hold paths of each class with the buffers taken out.
+# CHECK_DB=file reads another build's database of that stage.
 HOLD_PATHS ?= 0
-report-hold: $(OUT)/cts.odb
-	CHECK_DB=$(OUT)/cts.odb HOLD_PATHS=$(HOLD_PATHS) $(OPENROAD) -log $(OUT)/logs/hold_buffers.log scripts/hold_buffers.tcl
+HOLD_DB ?= cts
+CHECK_DB ?= $(OUT)/$(HOLD_DB).odb
+report-hold: $(CHECK_DB)
+	@mkdir -p $(OUT)/logs
+	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) HOLD_PATHS=$(HOLD_PATHS) $(OPENROAD) \
+	  -log $(OUT)/logs/hold_buffers_$(HOLD_DB).log scripts/hold_buffers.tcl
 
-report-hold-bad: $(OUT)/cts.odb
-	CHECK_DB=$(OUT)/cts.odb CHECK_BAD=1 $(OPENROAD) scripts/hold_buffers.tcl
+report-hold-bad: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) CHECK_BAD=1 $(OPENROAD) scripts/hold_buffers.tcl
 
 ci: check-floorplan check-scan check-logs early bench
 

@@ -1,9 +1,13 @@
 # Hold buffers by endpoint class
-# Usage: make report-hold [HOLD_PATHS=N], make report-hold-bad
+# Usage: make report-hold [HOLD_DB=final] [HOLD_PATHS=N], make report-hold-bad
 
 source flow/stages/timing.tcl
 
-set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/cts.odb"}]
+set stage [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "cts"}]
+if {$stage ni {cts final}} {
+  error "hold_buffers: HOLD_DB must be cts or final, not $stage"
+}
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/$stage.odb"}]
 set bad [expr {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) eq "1"}]
 set path_count [expr {[info exists ::env(HOLD_PATHS)] ? $::env(HOLD_PATHS) : 0}]
 if {![file exists $db_file]} {
@@ -11,18 +15,42 @@ if {![file exists $db_file]} {
 }
 read_db $db_file
 set block [ord::get_db_block]
+
+# Check the stage: the clock-tree database has a tree but neither fill nor
+# signal wires, the final one has all three
+set tree 0
+set fill 0
+foreach inst [$block getInsts] {
+  incr tree [string match clkbuf_* [$inst getName]]
+  incr fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+set expected [expr {$stage eq "cts" ? !$fill && !$routed : $fill && $routed}]
+if {!$tree || !$expected} {
+  error "hold_buffers: $db_file is not a $stage database ($tree clock buffers, $fill fill cells, $routed routed nets)"
+}
+
 read_constraints
 estimate_parasitics -placement
 step "hold_buffers: $db_file"
 
-# The hold repair names its buffers holdN
+# The hold repair names its buffers holdN, with the path of the kept
+# register file in front of those it places inside that module
 set hold {}
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
   if {![string match BUF* [[$inst getMaster] getName]]} {
     error "hold_buffers: [$inst getName] is a [[$inst getMaster] getName], not a buffer"
   }
   dict set hold [$inst getName] $inst
+}
+if {![dict size $hold]} {
+  error "hold_buffers: no hold buffer in $db_file"
 }
 step "hold_buffers: [dict size $hold] hold buffers"
 
@@ -208,7 +236,7 @@ if {$path_count > 0} {
   }
   estimate_parasitics -placement
   foreach class [dict keys $by_class] {
-    set file "$out/reports/hold_${class}_paths.rpt"
+    set file "$out/reports/[expr {$stage eq "cts" ? "" : "${stage}_"}]hold_${class}_paths.rpt"
     if {![llength [dict get $by_class $class]]} {
       step "hold_buffers: no $class pin ends a timing path, so no paths are reported for it"
       continue
