@@ -19,6 +19,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad own-checks bypass-count bypass-count-bad \
   check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
+  report-units report-power report-power-bad \
   prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
 
@@ -267,6 +268,34 @@ report-hold: $(CHECK_DB)
 
 report-hold-bad: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) CHECK_BAD=1 $(OPENROAD) scripts/hold_buffers.tcl
+
+# Synthesis with every module kept, for the cells and area of each unit
+UNITS_WORK = build/flow/units
+UNITS_STAT = $(UNITS_WORK)/reports/asap7/jxl_bsd/units/synth_stat.txt
+report-units: $(UNITS_STAT)
+
+$(UNITS_STAT): design.json $(RTL_FILES) flow/config.mk flow/synth_keep.tcl $(FUNC_SDC)
+	@echo "report-units: yosys through OpenROAD-flow-scripts, every module kept"
+	rm -rf $(UNITS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT=$(CURDIR) \
+	  RTL_FILES="$(RTL_FILES)" WORK_HOME=$(CURDIR)/$(UNITS_WORK) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=units SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(CURDIR)/$(UNITS_WORK)/results/asap7/jxl_bsd/units/1_2_yosys.v
+
+# Cells, area and power of a sign-off run by unit, with the unit synthesis
+# beside them, checked against the run's own figures. POWER_RUN=folder
+# reads another build's run. The -bad target cuts the last field off one
+# line of a copy of the power table, and must fail.
+POWER_RUN ?= build/signoff/jxl_bsd
+report-power: $(UNITS_STAT)
+	@mkdir -p $(OUT)/reports
+	scripts/power_by_unit.py $(POWER_RUN) --units $(UNITS_STAT) > $(OUT)/reports/power_by_unit.txt; \
+	status=$$?; cat $(OUT)/reports/power_by_unit.txt; exit $$status
+
+report-power-bad:
+	@mkdir -p $(OUT)/reports
+	sed '1000s/\t[^\t]*$$//' $(POWER_RUN)/power/instances.tsv > $(OUT)/reports/instances_cut.tsv
+	scripts/power_by_unit.py $(POWER_RUN) --instances $(OUT)/reports/instances_cut.tsv
 
 ci: check-floorplan check-scan check-logs early bench
 
