@@ -456,7 +456,11 @@ def main():
             if sink not in unit_of:
                 fail(f"the clock sink {sink} is in no unit")
             if class_of[sink] == "sequential":
-                flops[unit_of[sink]][root_of(net)] += 1
+                root = root_of(net)
+                flops[unit_of[sink]][root] += 1
+                # Synthesis names a flop with an enable after its $_DFFE_ cell, or $_SDFFE_ and the like
+                if root != "gated" and re.search(r"\$_[A-Z]*DFF[A-Z]*E_", sink):
+                    flops[unit_of[sink]]["enable"] += 1
             up = net
             while up not in sources and drivers[up][0][0] in tree:
                 below[drivers[up][0][0]][unit_of[sink]] += 1
@@ -513,8 +517,9 @@ def main():
     print("-" * len(header))
     print_row("total", every, synth_every if synthesized else None)
 
-    # Flops by clock, and the tree's power shared out by its sinks
-    kinds = sorted(sources) + ["gated"]
+    # Flops by clock, those of them on a clock port with an enable, and the
+    # tree's power shared out by its sinks
+    kinds = sorted(sources) + ["gated", "enable"]
     print()
     print(f"{'flops on':20} " + " ".join(f"{kind:>7}" for kind in kinds) + f" {'tree mW':>8}")
     for unit in [unit for unit, _ in UNITS] + [MACROS, "no sink"]:
