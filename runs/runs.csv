@@ -29,3 +29,4 @@ route-m1,13_merge_loop,f05089a,3,detailed route,61391,,27.7,0,15.0,0,0,31371,sam
 clean-2a,14_release,f05089a,3,clock tree,61385,,,,,,,31371,commit 850e21f from a clean clone; stopped in the clock-tree stage on a scan link through a repair buffer
 clean-2,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f by make signoff from a clean clone beside the locked files; 4398 hold buffers at the clock tree; 20 ports buffered and 175 cells changed by the ECO; SIGNOFF PASS and own checks pass
 release-3,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f; signoff run --release on the databases of clean-2; SIGNOFF PASS with 30 checks, lock, faults and record included
+units-1,15_area_power,f05089a,3,synthesis,64273,,,,,,,,commit ca955ea; every module kept (FLOW_VARIANT=units) at LANES 3; cells and area per unit for the release 1.0 table; 61385 in the flat netlist

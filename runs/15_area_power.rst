@@ -1,0 +1,249 @@
+Area and power recovery
+=======================
+
+The block picks the VarDCT block sizes of a JPEG XL encoder. It is one
+flat ASAP7 block at 1.0 GHz with six ``fakeram_256x128`` tile-buffer
+macros. Release 1.0 (commit 2be525f, run clean-2) signed off with 61,385
+synthesized and 65,194 placed cells, 8,572 um2 of standard cells and
+48.6 mW at SS on the workload. Part of that area and power does no work.
+Most flops are clocked every cycle while they hold their value, each
+macro's clock runs whether or not the macro is accessed, and one placed
+cell in seven was added by the flow. The next release recovers
+what it can, and this table of release 1.0 is what it is measured against.
+The scripts that make the table make it again from the next release's run.
+
+Release 1.0 by unit
+-------------------
+
+The synthesized columns come from run units-1, and every other figure
+comes from clean-2's final database and sign-off run. Power is the
+sign-off's own per-instance figure at SS on the workload, in the
+sign-off's groups. Clock is the clock tree, which in a unit's row means
+its clock gates, flops are the registers, logic is the combinational cells
+and macros are the six tile-buffer macros. The hold classes are counted in
+the final database, so they include the buffers of every stage.
+
+=======================  ======  ========  =======  ========  =====  =====  =====  ======  ======
+run                      units-1           clean-2            clean-2, mW at SS
+-----------------------  ----------------  -----------------  -----------------------------------
+unit                      cells       um2    cells       um2  clock  flops  logic  macros   total
+=======================  ======  ========  =======  ========  =====  =====  =====  ======  ======
+``u_merge.u_regfile``    16,774   1,865.1   14,212   1,766.8  0.018  0.039  0.218           0.275
+``u_field_buffer``       14,382   1,771.7   13,612   1,852.1         2.147  0.021           2.168
+``lanes[0:2]``            9,048   1,146.0    7,835   1,065.4         0.908  0.819           1.727
+``u_tile_buffers``        9,623   1,209.5    8,245   1,129.4         1.570  0.264           1.833
+tile-buffer packer        1,975     278.0    2,103     314.3         0.519  0.165           0.684
+tile-buffer copy engine   2,176     255.7    2,363     306.5         0.368  0.068           0.436
+tile-buffer drain         4,807     614.1    3,650     497.9         0.683  0.024           0.707
+tile-buffer glue            665      61.6      129      10.7         0.000  0.006           0.006
+``u_merge`` (rest)        4,100     569.9    3,486     595.6  0.009  0.340  0.014           0.363
+``u_registers``           3,686     470.9    2,638     456.7         0.779  0.007           0.786
+``u_accumulator``         2,230     307.8    2,062     325.0         0.451  0.183           0.634
+``u_walker``              2,249     284.5    2,042     295.8         0.422  0.004           0.426
+``u_coef_input``            857     126.8      677     136.4         0.426  0.027           0.452
+``u_step_fetch``            472      56.1      309      44.4         0.055  0.001           0.056
+other units                 846      94.8      457      66.3         0.037  0.003           0.040
+tile-buffer macros            6   8,255.6        6   8,426.9                       35.056  35.056
+clock buffers                                  918     186.3  4.043                         4.043
+hold buffers                                 4,650     339.0                0.209           0.209
+hold, scan inputs                            2,289     166.9
+hold, input ports                              425      31.0
+hold, functional data                          603      44.0
+hold, macro inputs                             226      16.5
+hold, mixed                                  1,107      80.7
+repair buffers                               3,976     308.3                0.554           0.554
+port and scan buffers                           38       2.8                0.003           0.003
+tie cells                                       37       1.6                0.000           0.000
+placed standard cells    64,267   7,903.1   65,194   8,572.0  4.070  7.174  2.327          13.570
+taps                                         4,576     133.4
+fill and decaps                            100,786  12,442.3
+total                    64,273  16,158.8  170,562  29,574.6  4.070  7.174  2.327  35.056  48.626
+=======================  ======  ========  =======  ========  =====  =====  =====  ======  ======
+
+The three tile-buffer rows below ``u_tile_buffers`` and its glue (its own
+logic) add up to its row. ``u_merge`` (rest) is the merge unit without its
+register file, with the 32 clock gates of ``wide_store``, and the register
+file's row holds its own 64 clock gates. Other units are ``u_apb_bridge``,
+``u_tile_control``, the two reset synchronizers and the top level. Placed
+standard cells are the sign-off's count, without taps, fill and macros.
+Every hold buffer is a ``BUFx2_ASAP7_75t_R`` of 0.0729 um2, and their power
+is not split by class.
+
+Units-1 maps each module alone with every module kept, so its cells add
+up to 64,273 where clean-2's flat netlist has 61,385. The flat synthesis
+optimizes across module boundaries, and placement then adds the flow's
+buffers, which are counted in rows of their own here.
+
+Where the power goes
+--------------------
+
+The macros take 35.1 mW of the 48.6 mW. Each macro counts 2.84 mW from
+its Liberty view and 3.0 mW more from the limits (``power.macro_mw``),
+which is a fixed allowance for the IR-drop check that no change to the
+design reduces. Of the 2.84 mW, 2.69 mW is the energy of the clock pin
+(1.345 pJ an edge in the Liberty view at 1 GHz). Each macro's clock comes
+from its own leaf buffer on the free-running tree, so that energy is spent
+in every cycle whether or not the macro is enabled. Up to 16.1 mW of the
+macro power therefore depends on when the macro clocks run.
+
+The standard cells take 13.6 mW, and 11.2 mW of that is the clock tree and
+the flops. The sign-off counts the switching of each clock pin's
+capacitance in the tree cell that drives it, and a flop's own internal
+clock energy in the flop, so the clock pins have no figure of their own.
+The tree's power can still be shared out among the units by the clock pins
+below each tree cell. That share is an allocation, and the sign-off gives
+no such figure:
+
+=====================  =======  ============  =====  =====  ==========  ==========
+unit                   flops    with enable,  gated  pclk   tree share  flops
+                       on clk   ungated                     mW          mW
+=====================  =======  ============  =====  =====  ==========  ==========
+``u_merge.u_regfile``  0        0             1,536  0      0.165       0.039
+``u_field_buffer``     2,129    2,056         0      0      1.166       2.147
+``lanes[0:2]``         648      0             0      0      0.360       0.908
+``u_tile_buffers``     1,464    1,385         0      0      0.876       1.570
+``u_merge`` (rest)     323      296           640    0      0.266       0.340
+``u_registers``        742      729           0      0      0.404       0.779
+``u_accumulator``      370      54            0      0      0.198       0.451
+``u_walker``           411      410           0      0      0.251       0.422
+``u_coef_input``       302      25            0      0      0.169       0.426
+``u_step_fetch``       55       49            0      0      0.029       0.055
+other units            28       70            0      68     0.024       0.037
+macro clock pins                                            0.080
+dummy loads                                                 0.055
+total                  6,472    5,074         2,176  68     4.043       7.174
+=====================  =======  ============  =====  =====  ==========  ==========
+
+A flop counts as one with an enable when synthesis mapped it from a
+``$_DFFE_`` cell or one of its kin (``$_SDFFE_``, ``$_SDFFCE_``), and the
+column counts those on clk or pclk without a clock gate. The dummy loads
+are the tree builder's ``clkload`` inverters, which drive no clock pin.
+
+Behind its 64 clock gates, a register-file flop costs 0.13 uW with its
+share of the tree. An ungated flop of the field buffer costs 1.56 uW. The
+field buffer, the tile buffers, the register block, the walker and the
+merge unit hold 4,876 ungated flops with an enable between them, and those
+five units take 5.26 mW of flops and 2.96 mW of tree share. The
+combinational logic takes only 2.3 mW, mostly in the lanes, the repair
+buffers and the register file. The activity comes from a simulation
+without cell delays, so glitch power is left out of every figure.
+
+Area that the flow adds
+-----------------------
+
+Of the 65,194 placed standard cells, 9,619 (838.0 um2, 9.8% of the
+standard-cell area) were added by the flow: 4,650 hold buffers, 3,976
+repair buffers, 918 clock-tree cells, 38 port and scan buffers and 37 tie
+cells. 450 of the repair buffers carry the scan enable alone (34.4 um2),
+and the other 3,526 sit on data nets.
+
+Hold buffers by class, counted by ``make report-hold`` on clean-2's
+clock-tree and final databases:
+
+=====================================  ==============  ==============
+hold buffers                           clock tree      final
+=====================================  ==============  ==============
+on scan inputs                         2,127           2,289
+on input ports                         420             425
+on functional data                     575             603
+on macro inputs                        226             226
+mixed                                  1,090           1,107
+total                                  4,438           4,650
+scan links behind hold buffers,        1,897 / 586     2,009 / 620
+one clock net / two
+=====================================  ==============  ==============
+
+The report counted 4,398 at the clock tree before commit 1a6f1dc, which is
+the figure in run records "Hold repair at the clock tree" and "Release
+1.0". It missed the 40 buffers that the resizer places inside the kept
+register file and names ``u_merge.u_regfile/holdN``, each on functional
+data with one pin. With them the count equals the 4,438 that the stage log
+reports as inserted, so the gap to the stage log in the hold repair record
+lies in these names and no hold buffer is removed after the repair.
+Route-m1 was not counted again. The final database adds the 57 hold
+buffers of global routing and the 155 of the ECO, all of them still
+present, and the scan-input class grows by 162 of the 212.
+
+Units of the routed cells
+-------------------------
+
+The flat netlist keeps a path in the names of its flops, its clock gates
+and the cells of the kept register file (``u_field_buffer.*``,
+``u_merge.u_regfile/*``). 34,286 other synthesized cells carry a number
+alone (``_43292_``). ``scripts/power_by_unit.py`` puts such a cell in the
+unit that most of its loads are in, looking through the flow's buffers,
+and a cell that drives only ports or the clock tree in the unit that most
+of its drivers are in (209 cells). The 15 buffers between tie cells and
+the constant output ports count in the top level. The rule decides the
+units' cells, area and logic power, and the unit of 9 flops without a
+name, and it changes no total.
+
+The rule was checked once on a unit-synthesis netlist flattened by yosys,
+in which every cell's unit is known, with the names stripped as in
+clean-2. That netlist came from a run of the same settings just before
+units-1, with the same statistics.
+It put 97.1% of 39,920 unnamed cells (98.0% of their area) in their own
+unit. The large units came within 6% of their true cell count. Small units
+whose outputs feed another unit without a register lose cells to it
+(``u_coef_input`` -13%, ``u_step_fetch`` -23%, other units -34%), and
+``u_accumulator`` gains 12%. That check is not part of the scripts.
+
+Making the table
+----------------
+
+To make the table for a new run, you synthesize with every module kept,
+then sum the sign-off run's power table and count the hold buffers of its
+build::
+
+  make report-units THREADS=4
+  make report-power POWER_RUN=build/signoff/jxl_bsd
+  make report-hold THREADS=4
+  make report-hold HOLD_DB=final THREADS=4
+
+``CHECK_DB`` names the database of another build and ``POWER_RUN`` its
+sign-off run folder. ``make report-power`` writes
+``build/flow/jxl_bsd/reports/power_by_unit.txt`` and fails when any of its
+sums differs from the run's ``report.json`` by more than one part in 10^9.
+For clean-2, the clock, flop, logic, macro and total power, the placed
+cells and the standard-cell and macro areas all matched. The largest
+difference was 7e-15 mW on the total power::
+
+  power_mw                      48.626243 sign-off      48.626243 difference -7.11e-15 ok
+  placed_cells               65194.000000 sign-off   65194.000000 difference +0.00e+00 ok
+  cell_area_um2               8571.990240 sign-off    8571.990240 difference -1.38e-10 ok
+  power_by_unit: every sum equals the sign-off's figure
+
+For this record, ``make report-units`` ran at commit ca955ea (run units-1,
+1 min 45 s), ``make report-power`` at commit 2aac924 on clean-2's sign-off
+run, and ``make report-hold`` at commit ca955ea on clean-2's ``cts.odb``
+(1 min 33 s) and ``final.odb`` (2 min 0 s), all with 4 threads.
+
+What was checked and what was not
+---------------------------------
+
+``make report-power-bad`` cut the last field off line 1,000 of a copy of
+the power table and failed, as it must::
+
+  power_by_unit: FAIL build/flow/jxl_bsd/reports/instances_cut.tsv: unparsed line 1000: '_44290_\tOA21x2_ASAP7_75t_R\t0.0\t0.0\t2.7819218040292526e-9'
+
+The script also failed on a missing run folder, on a power value that is
+not a number, on a power table without one instance, on a copy whose netlist
+and power table rename one flop under an unknown path (``no unit covers the
+instance u_spare.current_step[0]$_DFFE_PP_``) and on a copy with one
+instance's power doubled (``2 sums differ``, 1.96e-6 mW on the logic and
+the total).
+
+``make report-hold-bad`` failed on both databases
+(``hold7979 reaches no endpoint``). ``make report-hold`` failed on
+``HOLD_DB=final`` with the clock-tree database, on the clock-tree stage
+with the final database and with ``placed.odb``, and on ``HOLD_DB=eco``::
+
+  Error: hold_buffers.tcl, 36 hold_buffers: .../cts.odb is not a final database (798 clock buffers, 0 fill cells, 0 routed nets)
+
+No power analysis, flow stage or sign-off was run, and no synthesis other
+than units-1. The macro power is an estimate, since the macro has only a
+typical Liberty view and the allowance is fixed. The tree share is an
+allocation, and the hold buffers' power is not split by class. A hold
+buffer that feeds a repair buffer still counts by the repair buffer's
+input, as in the hold repair record. The figures of 4,398 in the earlier
+records were left as they are.
