@@ -13,7 +13,7 @@ module jxl_bsd_cost_regfile (
 
   localparam int ENTRIES = 64;
 
-  logic [23:0] entry [ENTRIES];
+  logic [ENTRIES-1:0][23:0] entry;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : entries
     logic port0_hit;
@@ -47,9 +47,26 @@ module jxl_bsd_cost_regfile (
     assign type_map[4*index +: 4] = value[3:0];
   end
 
+  // Bit columns of the entries
+  logic [23:0][ENTRIES-1:0] column;
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : columns
+    for (genvar index = 0; index < ENTRIES; index++) begin : rows
+      assign column[bit_index][index] = entry[index][bit_index];
+    end
+  end
+
   // Read ports
   for (genvar port = 0; port < 4; port++) begin : reads
-    assign read_data[port] = entry[read_address[port]];
+    logic [ENTRIES-1:0] select;
+
+    // Decode the address once for the 24 bits of the port
+    assign select = ENTRIES'(1) << read_address[port];
+
+    // AND-OR each column with the one-hot select
+    for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : bits
+      assign read_data[port][bit_index] = |(column[bit_index] & select);
+    end
   end
 
 endmodule
