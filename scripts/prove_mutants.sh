@@ -133,6 +133,21 @@ fi
 prove cost_regfile_gate_clock cost_regfile_equiv two_edges \
   tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_cost_regfile.sv "$work/cost_regfile_mutant.sv" tests/formal/cost_regfile_equiv.sv
 
+# Rebuilt register file against release 1.0. The --bad change drops entry 37
+# from the one-hot select of read port 3, so that port reads zero there. The
+# mutant takes back the plain module name, which the harness instantiates.
+rebuilt=rtl/jxl_bsd_cost_regfile.sv
+if (( bad )); then
+  original="assign select = ENTRIES'(1) << read_address[port];"
+  mutated="assign select = (ENTRIES'(1) << read_address[port]) & ~(ENTRIES'(port == 3) << 37);"
+  mutate rtl/jxl_bsd_cost_regfile.sv jxl_bsd_cost_regfile "$original" "$mutated" "$work/cost_regfile_rebuilt_step.sv"
+  sed 's/\bjxl_bsd_cost_regfile_mutant\b/jxl_bsd_cost_regfile/' "$work/cost_regfile_rebuilt_step.sv" > "$work/cost_regfile_rebuilt.sv"
+  rebuilt="$work/cost_regfile_rebuilt.sv"
+fi
+prove cost_regfile_rebuilt cost_regfile_rebuilt_equiv two_edges \
+  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv tests/formal/reference/jxl_bsd_cost_regfile_r1.sv "$rebuilt" \
+  tests/formal/cost_regfile_rebuilt_equiv.sv
+
 if (( failed )); then
   echo "prove_mutants: FAIL"
   exit 1
