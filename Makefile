@@ -18,6 +18,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad own-checks bypass-count bypass-count-bad \
+  macro-access macro-access-bad port-trace port-trace-bad \
   check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
   prove-mutants prove-mutants-bad bench early signoff ci clean FORCE
 all: place
@@ -230,6 +231,27 @@ bypass-count:
 
 bypass-count-bad:
 	THREADS=$(THREADS) scripts/bypass_count.sh --fault tests/faults/no_bypass.patch
+
+# Tile-buffer macro accesses in every workload tile, counted by a checker
+# bound into the tile buffers and judged against the fewest that the model's
+# decisions need. The -bad twin keeps the X macros enabled in idle cycles and
+# must fail.
+macro-access:
+	THREADS=$(THREADS) scripts/macro_access.sh
+
+macro-access-bad:
+	THREADS=$(THREADS) scripts/macro_access.sh --fault tests/macro/idle_enable.patch
+
+# Every output port of every bench run, cycle by cycle, against the RTL of
+# PORT_REFERENCE (release 1.0 by default). The -bad twin compares with the
+# commit before the one-cycle merge loop, whose layer gaps differ, and must
+# fail.
+PORT_REFERENCE ?= 2be525f
+port-trace:
+	THREADS=$(THREADS) scripts/port_trace.sh $(PORT_REFERENCE)
+
+port-trace-bad:
+	THREADS=$(THREADS) scripts/port_trace.sh f05089a^
 
 # Own checks of the final database: SLVT share, register-file region,
 # utilization, outline, keep-out, scan chains, and the clock trees at each
