@@ -11,6 +11,7 @@ module jxl_bsd_copy_engine (
   input  logic         incoming_write,
   output logic         read_valid,
   output logic         read_source,
+  output logic         read_target,
   output logic [7:0]   read_address,
   input  logic [255:0] incoming_data,
   input  logic [255:0] draining_data,
@@ -37,7 +38,6 @@ module jxl_bsd_copy_engine (
   logic [6:0] active_remaining;
   logic [1:0] active_pair;
   logic       active_finishing;
-  logic       read_target;
   logic       fetch_valid;
   logic       fetch_source;
   logic       fetch_target;

@@ -1,5 +1,7 @@
 // Incoming buffer packer
-module jxl_bsd_packer #(
+module jxl_bsd_packer
+  import jxl_bsd_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic               clk,
@@ -10,6 +12,7 @@ module jxl_bsd_packer #(
   input  logic [3:0]         q_type,
   input  logic [11:0]        q_first_index,
   output logic               write_valid,
+  output logic               write_wide,
   output logic [7:0]         write_address,
   output logic [255:0]       write_data,
   output logic               write_idle
@@ -108,8 +111,10 @@ module jxl_bsd_packer #(
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       write_valid <= 1'b0;
+      write_wide <= 1'b0;
     end else begin
       write_valid <= pair_complete;
+      write_wide <= pair_complete && is_wide(beat_type);
     end
   end
 

@@ -28,10 +28,12 @@ module jxl_bsd_tile_buffers #(
 );
 
   logic         pack_write;
+  logic         pack_wide;
   logic [7:0]   pack_address;
   logic [255:0] pack_data;
   logic         copy_read;
   logic         copy_source;
+  logic         copy_read_target;
   logic [7:0]   copy_read_address;
   logic         copy_write;
   logic         copy_target;
@@ -56,6 +58,7 @@ module jxl_bsd_tile_buffers #(
     .q_type       (q_type),
     .q_first_index(q_first_index),
     .write_valid  (pack_write),
+    .write_wide   (pack_wide),
     .write_address(pack_address),
     .write_data   (pack_data),
     .write_idle   (write_idle)
@@ -73,6 +76,7 @@ module jxl_bsd_tile_buffers #(
     .incoming_write(pack_write),
     .read_valid    (copy_read),
     .read_source   (copy_source),
+    .read_target   (copy_read_target),
     .read_address  (copy_read_address),
     .incoming_data (incoming_data),
     .draining_data (draining_data),
@@ -100,18 +104,23 @@ module jxl_bsd_tile_buffers #(
   );
 
   // Incoming buffer
+  logic       incoming_write;
   logic       incoming_read;
   logic       incoming_enable;
   logic [7:0] incoming_address;
 
-  assign incoming_read = copy_read && !copy_source;
-  assign incoming_enable = pack_write || incoming_read;
+  // The packer writes a wide layer straight into the draining buffer, which holds it for the
+  // rectangle decision. Its copy jobs still run in the copy engine, so that the layer gap keeps
+  // its length, but their reads of I and writes of the draining buffer are dropped.
+  assign incoming_write = pack_write && !pack_wide;
+  assign incoming_read = copy_read && !copy_source && !copy_read_target;
+  assign incoming_enable = incoming_write || incoming_read;
   assign incoming_address = pack_write ? pack_address : copy_read_address;
 
   jxl_bsd_sram u_ram_i_0 (
     .clk       (clk),
     .enable    (incoming_enable),
-    .write     (pack_write),
+    .write     (incoming_write),
     .address   (incoming_address),
     .write_data(pack_data[127:0]),
     .read_data (incoming_data[127:0])
@@ -120,7 +129,7 @@ module jxl_bsd_tile_buffers #(
   jxl_bsd_sram u_ram_i_1 (
     .clk       (clk),
     .enable    (incoming_enable),
-    .write     (pack_write),
+    .write     (incoming_write),
     .address   (incoming_address),
     .write_data(pack_data[255:128]),
     .read_data (incoming_data[255:128])
@@ -128,6 +137,7 @@ module jxl_bsd_tile_buffers #(
 
   // Roles of X and Y
   logic       x_draining;
+  logic       best_write;
   logic       x_write;
   logic       y_write;
   logic       x_copy_read;
@@ -137,9 +147,11 @@ module jxl_bsd_tile_buffers #(
   logic [7:0] x_address;
   logic [7:0] y_address;
 
+  // Copies write only the best buffer, the packer's wide layers only the draining buffer
   assign x_draining = !best_is_x;
-  assign x_write = copy_write && (copy_target == x_draining);
-  assign y_write = copy_write && (copy_target != x_draining);
+  assign best_write = copy_write && !copy_target;
+  assign x_write = x_draining ? pack_wide : best_write;
+  assign y_write = x_draining ? best_write : pack_wide;
   assign x_copy_read = copy_read && copy_source && x_draining;
   assign y_copy_read = copy_read && copy_source && !x_draining;
 
@@ -150,9 +162,16 @@ module jxl_bsd_tile_buffers #(
     end
   end
 
+  // Shared write port of X and Y
+  logic [7:0]   write_address;
+  logic [255:0] write_data;
+
+  assign write_address = pack_wide ? pack_address : copy_write_address;
+  assign write_data = pack_wide ? pack_data : copy_data;
+
   always_comb begin
     if (x_write) begin
-      x_address = copy_write_address;
+      x_address = write_address;
     end else if (x_copy_read) begin
       x_address = copy_read_address;
     end else begin
@@ -162,7 +181,7 @@ module jxl_bsd_tile_buffers #(
 
   always_comb begin
     if (y_write) begin
-      y_address = copy_write_address;
+      y_address = write_address;
     end else if (y_copy_read) begin
       y_address = copy_read_address;
     end else begin
@@ -175,7 +194,7 @@ module jxl_bsd_tile_buffers #(
     .enable    (x_enable[0]),
     .write     (x_write),
     .address   (x_address),
-    .write_data(copy_data[127:0]),
+    .write_data(write_data[127:0]),
     .read_data (x_data[127:0])
   );
 
@@ -184,7 +203,7 @@ module jxl_bsd_tile_buffers #(
     .enable    (x_enable[1]),
     .write     (x_write),
     .address   (x_address),
-    .write_data(copy_data[255:128]),
+    .write_data(write_data[255:128]),
     .read_data (x_data[255:128])
   );
 
@@ -193,7 +212,7 @@ module jxl_bsd_tile_buffers #(
     .enable    (y_enable[0]),
     .write     (y_write),
     .address   (y_address),
-    .write_data(copy_data[127:0]),
+    .write_data(write_data[127:0]),
     .read_data (y_data[127:0])
   );
 
@@ -202,7 +221,7 @@ module jxl_bsd_tile_buffers #(
     .enable    (y_enable[1]),
     .write     (y_write),
     .address   (y_address),
-    .write_data(copy_data[255:128]),
+    .write_data(write_data[255:128]),
     .read_data (y_data[255:128])
   );
 
@@ -212,5 +231,6 @@ module jxl_bsd_tile_buffers #(
   assert property (@(posedge clk) disable iff (clk_reset) !(pack_write && incoming_read));
   assert property (@(posedge clk) disable iff (clk_reset) !(drain_read && copy_write && copy_target));
   assert property (@(posedge clk) disable iff (clk_reset) !(drain_read && copy_read && copy_source));
+  assert property (@(posedge clk) disable iff (clk_reset) !(pack_wide && (drain_read || best_write || (copy_read && copy_source))));
 
 endmodule
