@@ -251,11 +251,18 @@ The block has three tile buffers of 4,096 coefficients. Each buffer is two
 (nine bits). Its bit 0 selects the macro, and bits 8 to 1 are the macro
 address, so a buffer can move two words a cycle.
 
-The incoming buffer ``I`` takes every layer's quantized coefficients. The
-other two buffers take turns as the best-so-far buffer, which holds the
-current tiling's coefficients, and the draining buffer, whose finished tile
-is sent out on ``wc_``. While the draining buffer is empty before the end of
-a tile, it holds the wide layer of the current level.
+The incoming buffer ``I`` takes the quantized coefficients of the 8x8
+layer, the tall layers and the squares. The other two buffers take turns as
+the best-so-far buffer, which holds the current tiling's coefficients, and
+the draining buffer, whose finished tile is sent out on ``wc_``. While the
+draining buffer is empty before the end of a tile, it holds the wide layer
+of the current level, which the packer writes there directly. The two
+buffers share one write port for these writes and for the copies into the
+best-so-far buffer. The two never meet, because a wide layer's beats end
+before its rectangle decision starts a copy, and the copies of the
+previous level have finished in its layer gap. An assertion checks that a
+wide write never meets a drain read, a copy into the best-so-far buffer or
+a copy read of the draining buffer.
 
 Copies move two words a cycle and start only after the region's last word
 has been written. They are:
@@ -264,14 +271,17 @@ has been written. They are:
 when                      what                      from, to
 ========================  ========================  =====================
 every region of layer 0   the region                I to best
-every wide region         the region                I to draining
 rectangle decision, tall  each winning tall region  I to best
 rectangle decision, wide  each winning wide region  draining to best
 square ``S < B``          the square                I to best
 ========================  ========================  =====================
 
-At most 256 + 3 x 768 = 2,560 copy cycles fall in one tile. Copies share
-the macros of ``I`` with incoming writes, which take precedence.
+Each wide region still takes its copy job in the copy engine, with no
+read and no write, so the layer gap after a wide layer keeps the length
+that it had when the region was copied from ``I``. At most
+256 + 3 x 768 = 2,560 copy cycles fall in one tile, and no macro is enabled
+in a cycle without a write, a copy read or a drain read. Copies share the
+macros of ``I`` with incoming writes, which take precedence.
 
 The ``fakeram_256x128`` macro has one typical Liberty view, which the flow
 and sign-off use at SS and FF as well. To cover the missing corners the
