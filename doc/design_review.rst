@@ -437,3 +437,61 @@ Each proof holds under stated conditions, which you must keep in mind.
   second step, so the inverted clock is seen by the model.
 * The sign-off still counts both as survivors, so its figure stays at 27
   of 30.
+
+Tile-buffer write review
+------------------------
+
+The wide layers are written by the packer straight into the draining
+buffer in place of being written into ``I`` and copied (specification,
+section "Tile buffers"). The changed sections "Tile buffers" and "Layer and
+tile gaps" were read by one fresh reviewer given only the requirements and
+those two sections. The reviewer worked nine cases with no fault found,
+among them a drain still running when layer 1 is due, tiles back to back,
+thousands of cycles of back-pressure on ``wc_``, a wide region winning
+while the tall layer arrives, the 64x32 layer through the tile gap and
+rotation, and three lanes with padded last beats. Two faults and one
+missing statement were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A layer's last region is always copied in its gap, and the wide
+       layers keep their copy jobs without data, so the gaps after layers
+       1, 4 and 7 always hold 8, 32 and 128 copy cycles. The section said
+       a gap lasts about ten cycles.
+     - moderate
+     - The gap text gives the copy cycles of each layer. The idle copy
+       jobs stay, so that every port keeps its release 1.0 timing cycle
+       for cycle. Dropping them would save about 170 cycles a tile
+       (14,052 in place of 14,223 on the workload, measured in a scratch
+       copy) and is left for a later change, because it moves
+       ``coef_tready``.
+     - goal ``bench_tile_cycles`` (at most 16,339), ``flat`` (worst tile),
+       ``make port-trace`` (every output port of the twelve bench runs
+       equal to release 1.0 in every cycle)
+   * - T2
+     - After a clk reset the two sections did not say whether the drain
+       and the walker count as finished. Read as not finished, the gap
+       after layer 0 of the first tile would wait for ever.
+     - moderate
+     - Section "Clocks and resets" states that a clk reset leaves the
+       drain and the walker idle and finished, and that nothing is sent on
+       ``wc_`` or ``dec_`` before the first tile gap.
+     - ``reset_clk``, ``reset_min`` and ``reset_apb``, which check every
+       output against the model from the first tile after reset
+   * - T3
+     - The wide writes and the copies out of the draining buffer share one
+       write port. They never meet only because each level sends its wide
+       layer before its tall layer, which the sections did not say.
+     - minor
+     - Section "Layer and tile gaps" states the order and why it keeps the
+       port free.
+     - the assertion on the shared port in every bench run of the RTL,
+       and ``make macro-access``

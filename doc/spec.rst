@@ -299,7 +299,15 @@ Layer and tile gaps
 
 ``coef_tready`` is low from the beat after the last beat of a layer until
 that layer's last merge is done and every copy it started has finished.
-This layer gap lasts about ten cycles. Two gaps wait for more:
+Without copies this layer gap lasts about ten cycles. The copy of a
+layer's last region always falls in its gap, so a gap also holds up to
+that region's copy cycles: 4 after layer 0, 8, 16 and 16 at level 8, 32,
+64 and 64 at level 16, and 128, 256 and 256 at level 32. The wide layers
+(1, 4 and 7) always take their copy job, with or without data, so their
+gaps always hold 8, 32 and 128 copy cycles. Section "Throughput" bounds
+the tile. Each level sends its wide layer before its tall layer, so the
+wide writes into the draining buffer end before any rectangle decision
+of the level copies out of it. Two gaps wait for more:
 
 * After layer 0 the gap also waits until the drain has read the previous
   tile's last word from the draining buffer, because layer 1 needs it. Only
@@ -386,7 +394,9 @@ the pclk side see a clk reset through its two-flop synchronizer.
 A clk reset alone empties the pipeline, the buffers and the field banks,
 restores the default tables (shadow and active), clears ``STATUS`` and
 ``TILES``, and leaves the block between tiles, expecting a tile start on
-both input streams. While it lasts, every stream is not ready or not valid,
+both input streams. The drain and the decision walker are then idle and
+count as finished, so the first gap after layer 0 does not wait for them,
+and nothing is sent on ``wc_`` or ``dec_`` before the first tile gap. While it lasts, every stream is not ready or not valid,
 and APB accesses to clk-domain registers complete with ``PSLVERR``. An
 access that was in flight when it began completes either with the data it
 read or with ``PSLVERR``. The transform engine must restart both of its
