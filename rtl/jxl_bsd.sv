@@ -299,6 +299,7 @@ module jxl_bsd
   jxl_bsd_field_buffer u_field_buffer (
     .clk                 (clk),
     .clk_reset           (clk_reset),
+    .scan_en             (scan_en),
     .qf_tvalid           (qf_tvalid),
     .qf_tready           (qf_tready),
     .qf_tdata            (qf_tdata),

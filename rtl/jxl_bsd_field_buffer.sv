@@ -2,6 +2,7 @@
 module jxl_bsd_field_buffer (
   input  logic        clk,
   input  logic        clk_reset,
+  input  logic        scan_en,
   input  logic        qf_tvalid,
   output logic        qf_tready,
   input  logic [15:0] qf_tdata,
@@ -41,8 +42,12 @@ module jxl_bsd_field_buffer (
   logic [15:0]     steps [2][64];
   logic            lane_select;
   logic [5:0]      lane_address;
+  logic [63:0]     lane_hit;
+  logic [15:0]     lane_read;
   logic            walker_select;
   logic [5:0]      walker_address;
+  logic [63:0]     walker_hit;
+  logic [15:0]     walker_read;
 
   // Register the field stream
   always_ff @(posedge clk) begin
@@ -80,16 +85,34 @@ module jxl_bsd_field_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (step_moved) begin
-      steps[fill_bank][fill_count] <= input_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (clk_reset) begin
       qf_tlast_error <= 1'b0;
     end else begin
       qf_tlast_error <= step_moved && (input_last != (fill_count == 6'd63));
+    end
+  end
+
+  // Gate the clock of each step word
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    for (genvar position = 0; position < 64; position++) begin : words
+      logic write;
+      logic gated_clk;
+      logic [15:0] value;
+
+      assign write = step_moved && (fill_bank == 1'(bank)) && (fill_count == 6'(position));
+
+      jxl_bsd_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(write),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= input_data;
+      end
+
+      assign steps[bank][position] = value;
     end
   end
 
@@ -157,14 +180,36 @@ module jxl_bsd_field_buffer (
   always_ff @(posedge clk) begin
     lane_address <= lane_step_address;
     lane_select <= tile_begin ? use_bank : lane_bank;
-    lane_step_data <= steps[lane_select][lane_address];
+    lane_step_data <= lane_read;
   end
 
   // Walker port
   always_ff @(posedge clk) begin
     walker_address <= walker_step_address;
     walker_select <= rotate ? lane_bank : walker_bank;
-    walker_step_data <= steps[walker_select][walker_address];
+    walker_step_data <= walker_read;
+  end
+
+  // Decode both read addresses
+  for (genvar position = 0; position < 64; position++) begin : positions
+    assign lane_hit[position] = (lane_address == 6'(position));
+    assign walker_hit[position] = (walker_address == 6'(position));
+  end
+
+  // Select the addressed word of each port
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : read_bits
+    logic [1:0][63:0] lane_terms;
+    logic [1:0][63:0] walker_terms;
+
+    for (genvar bank = 0; bank < 2; bank++) begin : banks
+      for (genvar position = 0; position < 64; position++) begin : words
+        assign lane_terms[bank][position] = lane_hit[position] && steps[bank][position][bit_index];
+        assign walker_terms[bank][position] = walker_hit[position] && steps[bank][position][bit_index];
+      end
+    end
+
+    assign lane_read[bit_index] = (lane_select && (|lane_terms[1])) || (!lane_select && (|lane_terms[0]));
+    assign walker_read[bit_index] = (walker_select && (|walker_terms[1])) || (!walker_select && (|walker_terms[0]));
   end
 
   // Bank hand-over order

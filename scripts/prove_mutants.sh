@@ -99,7 +99,8 @@ prove() {
 # Survivor 10: use_bank stuck at 1 in 'use_bank == 1'(bank)'. Yosys folds the
 # bank 1 copy of the compare to use_bank itself, so the drawn mutant sits in
 # the bank 0 copy alone. The --bad change sticks both copies, which leaves
-# bank 1 taken by every tile begin and stalls the field stream.
+# bank 1 taken by every tile begin and stalls the field stream. The step
+# words sit behind clock gates, so both edges are modelled.
 original="if (tile_begin && (use_bank == 1'(bank))) begin"
 if (( bad )); then
   mutated="if (tile_begin && (1'b1 == 1'(bank))) begin"
@@ -107,8 +108,9 @@ else
   mutated="if (tile_begin && (((bank == 0) ? 1'b1 : use_bank) == 1'(bank))) begin"
 fi
 mutate rtl/jxl_bsd_field_buffer.sv jxl_bsd_field_buffer "$original" "$mutated" "$work/field_buffer_mutant.sv"
-prove field_buffer_use_bank field_buffer_equiv one_edge \
-  rtl/jxl_bsd_field_buffer.sv "$work/field_buffer_mutant.sv" tests/formal/field_buffer_equiv.sv
+prove field_buffer_use_bank field_buffer_equiv two_edges \
+  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_field_buffer.sv "$work/field_buffer_mutant.sv" \
+  tests/formal/field_buffer_equiv.sv
 
 # Survivor 18: the clock of entry 59's clock gate inverted. The --bad change
 # inverts the enable of the same gate instead.

@@ -26,6 +26,7 @@ module field_buffer_equiv (
   jxl_bsd_field_buffer gold (
     .clk(clk),
     .clk_reset(clk_reset),
+    .scan_en(1'b0),
     .qf_tvalid(qf_tvalid),
     .qf_tready(gold_qf_tready),
     .qf_tdata(qf_tdata),
@@ -44,6 +45,7 @@ module field_buffer_equiv (
   jxl_bsd_field_buffer_mutant mutant (
     .clk(clk),
     .clk_reset(clk_reset),
+    .scan_en(1'b0),
     .qf_tvalid(qf_tvalid),
     .qf_tready(mutant_qf_tready),
     .qf_tdata(qf_tdata),
