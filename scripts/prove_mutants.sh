@@ -41,6 +41,16 @@ open(sys.argv[2], "w").write(text)
 PY
 }
 
+# Copy a module with its assertions removed, under its own name
+unassert() {
+  python3 - "$1" "$2" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*assert property\b.*?;\s*$", "", text, flags=re.M | re.S)
+open(sys.argv[2], "w").write(text)
+PY
+}
+
 # Build the harness into an AIGER model, then prove it with signal
 # correspondence and PDR. Registers start at zero, as in the sign-off's own
 # proofs. clk2fflogic models both clock edges and the clock-gate latches.
@@ -111,6 +121,23 @@ mutate rtl/jxl_bsd_field_buffer.sv jxl_bsd_field_buffer "$original" "$mutated" "
 prove field_buffer_use_bank field_buffer_equiv two_edges \
   tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_field_buffer.sv "$work/field_buffer_mutant.sv" \
   tests/formal/field_buffer_equiv.sv
+
+# Rebuilt field buffer against release 1.0. The step words behind clock gates
+# and the decoded read ports must match the released banks at every output
+# and instant, for any inputs from reset. Both copies lose their assertions,
+# so no hand-over order is assumed. The --bad change never opens the gate of
+# bank 0's first word, so a read of it returns the power-up value.
+original=".enable(write),"
+if (( bad )); then
+  mutated=".enable(write && !((bank == 0) && (position == 0))),"
+else
+  mutated=".enable(write),"
+fi
+mutate rtl/jxl_bsd_field_buffer.sv jxl_bsd_field_buffer "$original" "$mutated" "$work/field_buffer_rebuilt.sv"
+unassert tests/formal/reference/jxl_bsd_field_buffer_r1.sv "$work/field_buffer_r1.sv"
+prove field_buffer_rebuilt field_buffer_rebuilt_equiv two_edges \
+  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv "$work/field_buffer_r1.sv" "$work/field_buffer_rebuilt.sv" \
+  tests/formal/field_buffer_rebuilt_equiv.sv
 
 # Survivor 18: the clock of entry 59's clock gate inverted. The --bad change
 # inverts the enable of the same gate instead.
