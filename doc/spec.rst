@@ -242,6 +242,15 @@ the last cycle of its decision. A cost arrives only when the previous one
 has written and its copy jobs have been accepted, so a read never meets a
 pending write. The merge unit asserts both.
 
+The register file is 64 entries of 24 bits in flops, one clock gate to an
+entry, kept as its own module so that the floorplan can fence it. A write
+opens the gate of its entry, and a clk reset opens every gate so that the
+type fields clear. Each read port decodes its address into 64 one-hot
+selects, shared by its 24 bits, and forms each bit as an AND-OR over the
+entries. ASAP7 has no multiplexer cell, and the binary multiplexer trees
+that synthesis built from an indexed read took twice the cells (run record
+"Area and power recovery").
+
 Tile buffers
 ------------
 
@@ -332,6 +341,13 @@ A bank takes the field of a new tile only when it is free: before its first
 use after reset, or once the walker has sent ``dec_tlast`` for the tile that
 used it. ``qf_tready`` is low while no bank is free. A field can therefore
 arrive up to one tile ahead of its coefficients.
+
+Each of the 128 step words has a clock gate of its own, which opens only in
+the cycle that writes the word, so the 2,048 step flops are not clocked
+while they hold. The lane port and the walker port each register their bank
+and address, decode the address into 64 one-hot selects shared by both
+banks and all 16 bits, and read in the next cycle through an AND-OR over
+the words.
 
 Decisions and winning coefficients
 ----------------------------------
