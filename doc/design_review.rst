@@ -438,6 +438,18 @@ Each proof holds under stated conditions, which you must keep in mind.
 * The sign-off still counts both as survivors, so its figure stays at 27
   of 30.
 
+After the register file and the field buffer were rebuilt for area, the
+sign-off's draw on the new RTL caught 30 of 30 mutants and 20 of 20 of the
+control draw, with no survivor. The proof of mutant 10 was dropped from
+``scripts/prove_mutants.sh``: with the step words behind clock gates it
+must model both clock edges, and it then took 417 to 1,079 s against the
+script's limit of 1,800 s, for a mutant that the sign-off no longer draws.
+The proof of mutant 18 takes about 25 s and stays. The script now also
+proves each rebuilt module equal to its release 1.0 form at every output
+and instant from reset (sections "Rebuilt field buffer against release
+1.0" and "Rebuilt register file against release 1.0"), and its ``--bad``
+run changes one line of each rebuilt module, which each proof must find.
+
 Tile-buffer write review
 ------------------------
 

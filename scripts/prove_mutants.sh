@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proofs of surviving mutants
+# Equivalence proofs of rebuilt modules and surviving mutants
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -105,22 +105,6 @@ prove() {
     failed=1
   fi
 }
-
-# Survivor 10: use_bank stuck at 1 in 'use_bank == 1'(bank)'. Yosys folds the
-# bank 1 copy of the compare to use_bank itself, so the drawn mutant sits in
-# the bank 0 copy alone. The --bad change sticks both copies, which leaves
-# bank 1 taken by every tile begin and stalls the field stream. The step
-# words sit behind clock gates, so both edges are modelled.
-original="if (tile_begin && (use_bank == 1'(bank))) begin"
-if (( bad )); then
-  mutated="if (tile_begin && (1'b1 == 1'(bank))) begin"
-else
-  mutated="if (tile_begin && (((bank == 0) ? 1'b1 : use_bank) == 1'(bank))) begin"
-fi
-mutate rtl/jxl_bsd_field_buffer.sv jxl_bsd_field_buffer "$original" "$mutated" "$work/field_buffer_mutant.sv"
-prove field_buffer_use_bank field_buffer_equiv two_edges \
-  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_field_buffer.sv "$work/field_buffer_mutant.sv" \
-  tests/formal/field_buffer_equiv.sv
 
 # Rebuilt field buffer against release 1.0. The step words behind clock gates
 # and the decoded read ports must match the released banks at every output
