@@ -120,20 +120,24 @@ module jxl_bsd_merge
   assign wide_type = event_type - 4'd1;
 
   // Cost and type register file
-  logic [3:0][23:0] read_data;
+  cost_t [3:0]      read_cost;
+  logic [3:0]       read_type;
   logic [1:0]       write_enable;
   logic [1:0][5:0]  write_address;
-  logic [1:0][23:0] write_data;
+  cost_t            write_cost;
+  logic [1:0][3:0]  write_type;
 
   jxl_bsd_cost_regfile u_regfile (
     .clk(clk),
     .clk_reset(clk_reset),
     .scan_en(scan_en),
     .read_address(read_address),
-    .read_data(read_data),
+    .read_cost(read_cost),
+    .read_type(read_type),
     .write_enable(write_enable),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_cost(write_cost),
+    .write_type(write_type),
     .type_map(type_map)
   );
 
@@ -173,9 +177,9 @@ module jxl_bsd_merge
   always_ff @(posedge clk) begin
     if (state == READ) begin
       for (int port = 0; port < 4; port++) begin
-        quadrant_cost[port] <= cost_t'(read_data[port] >> 4);
+        quadrant_cost[port] <= read_cost[port];
       end
-      anchor_type <= read_data[0][3:0];
+      anchor_type <= read_type;
       wide_cost[0] <= wide_value[{wide_square, 1'b0}];
       wide_cost[1] <= wide_value[{wide_square, 1'b1}];
     end
@@ -192,8 +196,8 @@ module jxl_bsd_merge
 
   always_ff @(posedge clk) begin
     if (state == READ) begin
-      base_operand <= cost_t'(read_data[0] >> 4);
-      partner_operand <= event_square ? '0 : cost_t'(read_data[2] >> 4);
+      base_operand <= read_cost[0];
+      partner_operand <= event_square ? '0 : read_cost[2];
       candidate_operand <= event_square ? event_cost : tall_first;
       bypass <= 1'b0;
     end else if (state == MERGE) begin
@@ -319,10 +323,11 @@ module jxl_bsd_merge
   always_comb begin
     write_enable[0] = (state == WRITE) && (event_base || event_second || (event_square && square_win));
     write_address[0] = event_anchor;
-    write_data[0] = event_second ? {merge_result, decided_type} : {event_cost, event_type};
+    write_cost = event_second ? merge_result : event_cost;
+    write_type[0] = event_second ? decided_type : event_type;
     write_enable[1] = (state == WRITE) && event_second && second_win;
     write_address[1] = event_anchor | (tall_taken ? span : 6'({span, 1'b0}));
-    write_data[1] = {20'd0, tall_taken ? event_type : wide_type};
+    write_type[1] = tall_taken ? event_type : wide_type;
   end
 
   // Copy jobs

@@ -44,6 +44,9 @@ PY
 # Build the harness into an AIGER model, then prove it with signal
 # correspondence and PDR. Registers start at zero, as in the sign-off's own
 # proofs. clk2fflogic models both clock edges and the clock-gate latches.
+# Signal correspondence gets 10,000 conflicts a node instead of 100. With
+# 100 it gives up on the read ports in the merge-unit proof, which drops
+# every register behind them, and PDR does not finish in the limit.
 prove() {
   local name=$1 top=$2 clocking=$3
   shift 3
@@ -82,10 +85,18 @@ prove() {
   echo "prove_mutants: $name: $(grep -oE '[0-9]+ +\$_FF_' "$dir/yosys.log" | tail -1 | grep -oE '^[0-9]+') state bits"
 
   echo "prove_mutants: $name: proving (limit ${limit_seconds} s)"
-  timeout $((limit_seconds + 60)) yosys-abc -c "read_aiger $dir/model.aig; fold; strash; &get; &scorr; &put; pdr -T $limit_seconds" \
+  timeout $((limit_seconds + 60)) yosys-abc -c "read_aiger $dir/model.aig; fold; strash; &get; &scorr -C 10000; &put; print_stats; write_aiger $dir/reduced.aig; pdr -T $limit_seconds" \
     > "$dir/abc.log" 2>&1 || true
+
+  # Check a model left with no register as a combinational miter, because
+  # PDR leaves it undecided even when every output is constant zero.
+  if grep -qE "lat = +0 " "$dir/abc.log"; then
+    yosys-abc -c "read_aiger $dir/reduced.aig; iprove" > "$dir/cec.log" 2>&1 || true
+  fi
   if grep -q "Property proved" "$dir/abc.log"; then
     echo "prove_mutants: $name: PROVED ($(grep -o 'Property proved.*' "$dir/abc.log"))"
+  elif [[ -f "$dir/cec.log" ]] && grep -q "^UNSATISFIABLE" "$dir/cec.log"; then
+    echo "prove_mutants: $name: PROVED (no register left after signal correspondence, outputs $(grep -o '^UNSATISFIABLE.*' "$dir/cec.log"))"
   elif grep -qE "was asserted in frame|Output [0-9]+ .*asserted" "$dir/abc.log"; then
     echo "prove_mutants: $name: DIFFERS ($(grep -oE 'Output [0-9]+ .*asserted in frame [0-9]+' "$dir/abc.log" | head -1))"
     failed=1
@@ -133,20 +144,38 @@ fi
 prove cost_regfile_gate_clock cost_regfile_equiv two_edges \
   tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv rtl/jxl_bsd_cost_regfile.sv "$work/cost_regfile_mutant.sv" tests/formal/cost_regfile_equiv.sv
 
-# Rebuilt register file against release 1.0. The --bad change drops entry 37
-# from the one-hot select of read port 3, so that port reads zero there. The
-# mutant takes back the plain module name, which the harness instantiates.
+# Rebuilt register file against release 1.0, through the merge unit, since
+# the file's ports now carry only what the unit reads and writes. Both units
+# are copied without their assertions, which would fail on the free inputs.
+# The --bad change lets the type of write port 1 through during reset, so
+# that an entry not written by port 0 takes that type instead of 0 (type 15
+# from the zero state).
 rebuilt=rtl/jxl_bsd_cost_regfile.sv
 if (( bad )); then
-  original="assign select = ENTRIES'(1) << read_address[port];"
-  mutated="assign select = (ENTRIES'(1) << read_address[port]) & ~(ENTRIES'(port == 3) << 37);"
+  original="assign type_in[1] = clk_reset ? 4'd0 : write_type[1];"
+  mutated="assign type_in[1] = write_type[1];"
   mutate rtl/jxl_bsd_cost_regfile.sv jxl_bsd_cost_regfile "$original" "$mutated" "$work/cost_regfile_rebuilt_step.sv"
   sed 's/\bjxl_bsd_cost_regfile_mutant\b/jxl_bsd_cost_regfile/' "$work/cost_regfile_rebuilt_step.sv" > "$work/cost_regfile_rebuilt.sv"
   rebuilt="$work/cost_regfile_rebuilt.sv"
 fi
-prove cost_regfile_rebuilt cost_regfile_rebuilt_equiv two_edges \
-  tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv tests/formal/reference/jxl_bsd_cost_regfile_r1.sv "$rebuilt" \
-  tests/formal/cost_regfile_rebuilt_equiv.sv
+
+# Copy a merge unit without its assertions
+strip_assertions() {
+  python3 - "$1" "$2" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^\s*assert property\b.*?;\s*$", "", text, flags=re.M | re.S)
+if count == 0:
+    sys.exit("prove_mutants: no assertion found in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+PY
+}
+strip_assertions rtl/jxl_bsd_merge.sv "$work/merge_rebuilt.sv"
+strip_assertions tests/formal/reference/jxl_bsd_merge_r1.sv "$work/merge_release.sv"
+prove merge_rebuilt merge_rebuilt_equiv two_edges \
+  rtl/jxl_bsd_pkg.sv tests/formal/icg_model.sv rtl/jxl_bsd_clock_gate.sv \
+  tests/formal/reference/jxl_bsd_cost_regfile_r1.sv "$work/merge_release.sv" \
+  "$rebuilt" "$work/merge_rebuilt.sv" tests/formal/merge_rebuilt_equiv.sv
 
 if (( failed )); then
   echo "prove_mutants: FAIL"

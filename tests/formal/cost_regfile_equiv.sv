@@ -5,7 +5,8 @@ module cost_regfile_equiv (
   input logic [3:0][5:0]  read_address_in,
   input logic [1:0]       write_enable_in,
   input logic [1:0][5:0]  write_address_in,
-  input logic [1:0][23:0] write_data_in
+  input logic [19:0]      write_cost_in,
+  input logic [1:0][3:0]  write_type_in
 );
 
   localparam int MutatedEntry = 59;
@@ -16,19 +17,23 @@ module cost_regfile_equiv (
   logic [3:0][5:0]  read_address;
   logic [1:0]       write_enable;
   logic [1:0][5:0]  write_address;
-  logic [1:0][23:0] write_data;
+  logic [19:0]      write_cost;
+  logic [1:0][3:0]  write_type;
 
   always_ff @(posedge clk) begin
     clk_reset <= reset_in;
     read_address <= read_address_in;
     write_enable <= write_enable_in;
     write_address <= write_address_in;
-    write_data <= write_data_in;
+    write_cost <= write_cost_in;
+    write_type <= write_type_in;
   end
 
-  logic [3:0][23:0] gold_read_data;
+  logic [3:0][19:0] gold_read_cost;
+  logic [3:0]       gold_read_type;
   logic [64*4-1:0]  gold_type_map;
-  logic [3:0][23:0] mutant_read_data;
+  logic [3:0][19:0] mutant_read_cost;
+  logic [3:0]       mutant_read_type;
   logic [64*4-1:0]  mutant_type_map;
 
   jxl_bsd_cost_regfile gold (
@@ -36,10 +41,12 @@ module cost_regfile_equiv (
     .clk_reset(clk_reset),
     .scan_en(1'b0),
     .read_address(read_address),
-    .read_data(gold_read_data),
+    .read_cost(gold_read_cost),
+    .read_type(gold_read_type),
     .write_enable(write_enable),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_cost(write_cost),
+    .write_type(write_type),
     .type_map(gold_type_map)
   );
 
@@ -48,10 +55,12 @@ module cost_regfile_equiv (
     .clk_reset(clk_reset),
     .scan_en(1'b0),
     .read_address(read_address),
-    .read_data(mutant_read_data),
+    .read_cost(mutant_read_cost),
+    .read_type(mutant_read_type),
     .write_enable(write_enable),
     .write_address(write_address),
-    .write_data(write_data),
+    .write_cost(write_cost),
+    .write_type(write_type),
     .type_map(mutant_type_map)
   );
 
@@ -76,7 +85,8 @@ module cost_regfile_equiv (
   // the value that the unmutated file takes at the next rising edge.
   always_comb begin
     if (started && (clk || !entry_open)) begin
-      assert (mutant_read_data == gold_read_data);
+      assert (mutant_read_cost == gold_read_cost);
+      assert (mutant_read_type == gold_read_type);
       assert (mutant_type_map == gold_type_map);
     end
   end
