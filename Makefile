@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad check-lef-keepout check-lef-keepout-bad own-checks bypass-count bypass-count-bad \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad check-lef-keepout check-lef-keepout-bad check-hold own-checks bypass-count bypass-count-bad \
   macro-access macro-access-bad port-trace port-trace-bad \
   check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
   report-units report-power report-power-bad \
@@ -235,6 +235,8 @@ own-checks: $(OUT)/final.odb
 	scripts/fourstate.sh || status=1; \
 	$(MAKE) --no-print-directory bypass-count || status=1; \
 	$(MAKE) --no-print-directory prove-mutants || status=1; \
+	$(MAKE) --no-print-directory check-hold || status=1; \
+	$(MAKE) --no-print-directory macro-access || status=1; \
 	exit $$status
 
 # Bypassed merges in every workload tile, counted by a checker bound into the
@@ -297,8 +299,13 @@ HOLD_DB ?= cts
 CHECK_DB ?= $(OUT)/$(HOLD_DB).odb
 report-hold: $(CHECK_DB)
 	@mkdir -p $(OUT)/logs
-	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) HOLD_PATHS=$(HOLD_PATHS) $(OPENROAD) \
+	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) HOLD_PATHS=$(HOLD_PATHS) HOLD_MAX=$(HOLD_MAX) $(OPENROAD) \
 	  -log $(OUT)/logs/hold_buffers_$(HOLD_DB).log scripts/hold_buffers.tcl
+
+# Hold buffers of every stage in the final database against the release
+# target of 1,500. The input-port class counts too.
+check-hold: $(OUT)/final.odb
+	$(MAKE) --no-print-directory report-hold HOLD_DB=final CHECK_DB=$(OUT)/final.odb HOLD_MAX=1500
 
 report-hold-bad: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) HOLD_DB=$(HOLD_DB) CHECK_BAD=1 $(OPENROAD) scripts/hold_buffers.tcl

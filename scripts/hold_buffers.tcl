@@ -1,5 +1,5 @@
 # Hold buffers by endpoint class
-# Usage: make report-hold [HOLD_DB=final] [HOLD_PATHS=N], make report-hold-bad
+# Usage: make report-hold [HOLD_DB=final] [HOLD_PATHS=N] [HOLD_MAX=N], make report-hold-bad, make check-hold
 
 source flow/stages/timing.tcl
 
@@ -217,6 +217,14 @@ dict for {kinds count} $mixed_kinds {
 }
 puts "chains: [dict size $heads]"
 puts "scan links behind hold buffers: $same_leaf on one clock net, $other_leaf across two"
+
+# Hold the count to the release target where one is given
+if {[info exists ::env(HOLD_MAX)] && $::env(HOLD_MAX) ne ""} {
+  if {[dict size $hold] > $::env(HOLD_MAX)} {
+    error "hold_buffers: [dict size $hold] hold buffers in the $stage database, more than $::env(HOLD_MAX)"
+  }
+  puts "hold_buffers: [dict size $hold] hold buffers in the $stage database, at most $::env(HOLD_MAX)"
+}
 
 # Worst hold paths to the timing checks of each class with the hold buffers
 # taken out again, in both modes, with the clock paths expanded
