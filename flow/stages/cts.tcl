@@ -306,7 +306,7 @@ report_stage cts_before_repair
 
 step "cts: repairing setup and hold"
 repair_design
-repair_both
+repair_both cts
 join_regfile_group
 detailed_placement
 check_placement

@@ -47,7 +47,7 @@ step "eco: $buffered input ports buffered"
 # Repair slew and capacitance, then both modes, on the extracted parasitics
 step "eco: repairing setup and hold"
 repair_design
-repair_both
+repair_both eco
 
 # Hold every unchanged cell in place while the new and resized ones are
 # legalized, so that the extracted timing still holds for the rest

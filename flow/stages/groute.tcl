@@ -41,7 +41,7 @@ join_regfile_group
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_both
+repair_both groute
 global_route -start_incremental
 join_regfile_group
 detailed_placement

@@ -21,13 +21,21 @@ proc read_constraints {} {
 # register-file clock-gate enables from global route to sign-off, so setup
 # keeps 20.
 set setup_margin 20
-set hold_margin 15
+
+# Hold margins by stage, from the hold degradation at FF between the stage's
+# own estimate and the sign-off's SPEF on release 1.0, over the endpoints
+# under 50 ps (scripts/hold_margin.tcl). The 99th percentile was 4.0 ps from
+# the clock tree (4.5 with the final netlist on both sides) and 5.2 ps from
+# global route, and the later repairs take the rest. The ECO repairs last,
+# so its margin covers the worst, 5.4 ps from its own extraction.
+set hold_margins {cts 5 groute 6 eco 6}
 
 # Repair each mode with scan_en held as sign-off holds it. With scan_en
 # left free, the scan-in hold checks of the register file, which stay
 # timed in functional mode, were left 44 ps short at the fast corner.
-proc repair_both {} {
-  global setup_margin hold_margin
+proc repair_both {stage} {
+  global setup_margin hold_margins
+  set hold_margin [dict get $hold_margins $stage]
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
@@ -35,7 +43,7 @@ proc repair_both {} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
   unset_case_analysis [get_ports scan_en]
-  if {[isolate_scan_in_hold] > 0} {
+  if {[isolate_scan_in_hold $hold_margin] > 0} {
     foreach mode {0 1} {
       set_case_analysis $mode [get_ports scan_en]
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
@@ -50,8 +58,7 @@ proc repair_both {} {
 # branches stayed (-43.8 ps at global route in route-3, RSZ-0064). A
 # buffer at each such SI pin gives the scan path a net of its own, which
 # the hold repair can then delay. Returns the number of pins buffered.
-proc isolate_scan_in_hold {} {
-  global hold_margin
+proc isolate_scan_in_hold {hold_margin} {
   set master BUFx2_ASAP7_75t_R
   # Collect the pins in both modes first: each buffer inserted would make
   # the next slack query retime the design
