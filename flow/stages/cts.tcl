@@ -2,12 +2,12 @@
 #
 # The clk tree grows from the clk pin at the centre of the south edge; the
 # pclk tree stays local to the APB bridge by the south edge. The tree
-# builder would put the six macros on a macro tree of their own, clocked
-# well before the flops around them, so their clock pins are taken off
-# before the tree is built and each gets afterwards a leaf buffer of its own
-# beside the leaf of the nearest free-running flop. The SDC is then read again with the tree
-# built, so that the port budgets follow the tree's mean arrival, and setup
-# and hold are repaired at the slow and fast corners together.
+# builder would put the six macros on a tree of their own and delay it to
+# the flops' arrival, so their clock pins are taken off before the tree is
+# built and each gets afterwards a branch of its own from the root of the
+# register tree. The SDC is then read again with the tree built, so that
+# the port budgets follow the tree's mean arrival, and setup and hold are
+# repaired at the slow and fast corners together.
 
 source flow/stages/timing.tcl
 read_db $out/scanned.odb
@@ -39,57 +39,230 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Give each macro a leaf buffer of its own, driven from the net that feeds
-# the leaf buffer of the nearest flop that sits directly on a clk tree
-# buffer (not behind a clock gate). The macro's clock pin (25 fF) is then
-# at the same depth as the flops around it and loads no flop leaf: hung on a
-# flop leaf itself, two macros on one leaf took its clock-pin slew at TT to
-# 86 ps (sign-off run route-3).
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Clock tree queries
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set repeaters {}
+proc is_repeater {inst} {
+  global repeaters
+  set name [[$inst getMaster] getName]
+  if {![dict exists $repeaters $name]} {
+    set cell [lindex [get_lib_cells */$name] 0]
+    dict set repeaters $name [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  dict get $repeaters $name
+}
+
+# Input pin of a clock cell that the clock enters by
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# First clock gate above a clock pin, or "" when only buffers lie between
+# the pin and the clock port
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![is_repeater $driver]} {
+      return $driver
+    }
+    set net [[clock_input $driver] getNet]
+  }
+  return ""
+}
+
+# Topmost buffer above a clock pin, the one on the clock port's net
+proc root_above {iterm} {
+  set root ""
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set root $driver
+    set net [[clock_input $driver] getNet]
+  }
+  return $root
+}
+
+# Mean clk arrival of the gated flops, the ungated flops and the macros,
+# midway between early and late as the port budgets take it: {class {corner ps}}
+proc sink_means {} {
+  estimate_parasitics -placement
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      set class macro
+    } elseif {[gate_above [$inst findITerm CLK]] ne ""} {
+      set class gated
+    } else {
+      set class ungated
+    }
+    dict for {corner time} $corners {
+      dict lappend times $class $corner [expr {$time * 1e12}]
+    }
+  }
+  dict map {class corners} $times {
+    dict map {corner values} $corners {
+      expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }
+  }
+}
+
+proc report_means {label means} {
+  set text {}
+  dict for {class corners} $means {
+    lappend text [format "%s %.1f ps at SS, %.1f at FF" $class [dict get $corners slow] [dict get $corners fast]]
+  }
+  step "cts: $label, mean clk arrival: [join $text {; }]"
+}
+
+report_means "tree built" [sink_means]
+
+# Give each macro a clock branch of its own from the root net of the
+# register tree: a buffer beside the root buffer, one beside the macro's
+# clock pin, west of its halo, and one between them where the branch is
+# longer than branch_span. The macros' Liberty view has a hold time of 50 ps
+# on every input. Hung at flop depth, each macro was clocked 30 ps after the
+# copy-engine and packer registers that feed it, which took 539 hold buffers
+# (run clean-2). From the root it is clocked 40 to 60 ps at FF ahead of
+# them. Taps lower down the tree, and more buffers on the way, left it too
+# late, because the macros lie 100 to 160 um from the tree's upper buffers.
+# The paths into the macros lose that much setup, about 100 ps at SS, and
+# kept 80 ps at global route. The read paths gain it. Branch wires longer than the 151 um that repair_design
+# allows made it stop with ORD-2018. The macro's clock pin (25 fF) loads no
+# flop leaf: two macros on one leaf took its clock-pin slew at TT to 86 ps
+# (sign-off run route-3).
+set port_net [[$block findBTerm clk] getNet]
+set register_root ""
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![[$inst getMaster] isSequential]} continue
+  set root [root_above $pin]
+  if {$root ne "" && [gate_above $pin] eq "" && [[clock_input $root] getNet] eq $port_net} {
+    set register_root $root
+    break
+  }
+}
+if {$register_root eq ""} {
+  error "cts: no register tree found on the clk net"
+}
+set tap [[$register_root findITerm Y] getNet]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set branch_span 120
 set index 0
 foreach macro $macros {
   set pin [$macro findITerm clk]
   set pin_box [$pin getBBox]
   set mx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set my [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $mx) + abs($y - $my)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
+  lassign [$register_root getLocation] tap_x tap_y
+  set leaf_x [expr {$mx - 4 * $dbu}]
+  set leaf_y [expr {$my - $my % 270}]
+  set span [expr {abs($leaf_x - $tap_x) + abs($leaf_y - $tap_y)}]
+  set stages [expr {int(ceil(double($span) / ($branch_span * $dbu))) + 1}]
+  set net $tap
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name [expr {$stage == $stages - 1 ? "macro_${index}" : "macro_${index}_$stage"}]
+    set buffer [odb::dbInst_create $block $branch_master clkbuf_${name}_clk]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$tap_x + ($leaf_x - $tap_x) * $stage / ($stages - 1)}] \
+      [expr {$tap_y + ($leaf_y - $tap_y) * $stage / ($stages - 1)}]
+    $buffer setPlacementStatus PLACED
   }
-  if {$best eq ""} {
-    error "cts: no leaf buffer found for [$macro getName]"
-  }
-  set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_macro_${index}_clk"]
-  set net [odb::dbNet_create $block "clknet_macro_${index}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
   $pin connect $net
-  # Beside the pin, west of the macro's halo; legalized below
-  $buffer setLocation [expr {$mx - 4 * $dbu}] [expr {$my - $my % 270}]
-  $buffer setPlacementStatus PLACED
-  step [format "cts: %s on its own leaf buffer, fed from %s (the leaf of a flop %.1f um away)" \
-    [$macro getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
+  step [format "cts: %s on a branch of %d buffers from %s, %.0f um long" \
+    [$macro getName] $stages [$tap getName] [expr {double($span) / $dbu}]]
   incr index
 }
+
+# Balance the gated flops with the ungated ones. The tree builder puts the
+# clock gates on a tree of their own, so that a gated flop sits three tree
+# buffers, the gate and two buffers of its own down, and an ungated one
+# seven buffers down the register tree. The gated flops were clocked 22 ps
+# at FF before the ungated ones (run clean-2). Each delay buffer goes on
+# the root of the gates' tree, ahead of every gate, and buffers are added
+# while the gap left at FF is more than half of what the last one gained.
+set means [sink_means]
+report_means "macros hung" $means
+set gate_roots {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set gate [gate_above $pin]
+  if {$gate ne ""} {
+    dict set gate_roots [[root_above [clock_input $gate]] getName] 1
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set gap [expr {[dict get $means ungated fast] - [dict get $means gated fast]}]
+set gain $gap
+set index 0
+while {$gap > $gain / 2 && $index < 4 * [dict size $gate_roots]} {
+  foreach name [dict keys $gate_roots] {
+    set root [$block findInst $name]
+    set input [clock_input $root]
+    set delay [odb::dbInst_create $block $delay_master clkbuf_gate_delay_${index}_clk]
+    set net [odb::dbNet_create $block clknet_gate_delay_${index}_clk]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    dict unset gate_roots $name
+    dict set gate_roots [$delay getName] 1
+    incr index
+  }
+  set means [sink_means]
+  set left [expr {[dict get $means ungated fast] - [dict get $means gated fast]}]
+  set gain [expr {$gap - $left}]
+  set gap $left
+  step [format "cts: %d delay buffers ahead of the clock gates, gated flops %.1f ps before the ungated at FF" $index $gap]
+}
+report_means "gates balanced" $means
+
+# Report how far each macro is clocked ahead of the registers that feed it
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+  dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {[dict get $corners fast] * 1e12}]
+}
+foreach macro $macros {
+  set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+  set feeding {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[$start is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst ne $macro && [dict exists $arrivals $inst]} {
+      dict set feeding $inst [dict get $arrivals $inst]
+    }
+  }
+  set times [dict values $feeding]
+  step [format "cts: %s clocked %.1f ps at FF ahead of the mean of the %d registers that feed it (%.1f ps of the earliest)" \
+    [$macro getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $arrivals $macro]}] \
+    [llength $times] [expr {[tcl::mathfunc::min {*}$times] - [dict get $arrivals $macro]}]]
+}
+
 global_connect
 join_regfile_group
 detailed_placement
