@@ -29,3 +29,11 @@ route-m1,13_merge_loop,f05089a,3,detailed route,61391,,27.7,0,15.0,0,0,31371,sam
 clean-2a,14_release,f05089a,3,clock tree,61385,,,,,,,31371,commit 850e21f from a clean clone; stopped in the clock-tree stage on a scan link through a repair buffer
 clean-2,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f by make signoff from a clean clone beside the locked files; 4398 hold buffers at the clock tree; 20 ports buffered and 175 cells changed by the ECO; SIGNOFF PASS and own checks pass
 release-3,14_release,f05089a,3,sign-off,61385,65194,15.6,0,14.3,0,0,31371,commit 2be525f; signoff run --release on the databases of clean-2; SIGNOFF PASS with 30 checks, lock, faults and record included
+cts-0,16_clock_tree,f05089a,3,clock tree,61385,,24.0,0,14.8,,,31371,flow of commit bef0b87 at 4 threads from clean-2's scanned.odb; clock-tree database byte for byte clean-2's; 4398 hold buffers
+tree-m1,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,macros left on the clk net; the tree builder put them on the gates' tree and its balancer added 5 delay buffers and clocked them with the flops; no repair
+tree-l1,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,macro leaf buffer one level up beside the pin; 387 macro inputs under 5 ps at FF before repair; no repair
+tree-l2,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,macro leaf buffer two levels up beside the pin; 441 macro inputs under 5 ps; ungated flops 9 ps later at FF; no repair
+tree-r3,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,macro branch three levels up with a BUFx12f at the tap; 158 macro inputs under 5 ps; no repair
+tree-r4,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,macro branch four levels up with a BUFx12f at each end; 43 macro inputs under 5 ps and worst -2.0 ps; no repair
+tree-c4,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,as tree-r4 with a BUFx12f every 50 um; 131 macro inputs under 5 ps; no repair
+hold-2,16_clock_tree,f05089a,3,global route,61385,,30.1,0,6.0,,,31371,commit 5c4c5d4; macros on branches from the register tree's root; one delay buffer ahead of the gates' tree; hold margins 5/6/6 ps; 522 hold buffers at the clock tree (197 scan and 316 port) and 50 at global route; 543.2 mm routed
