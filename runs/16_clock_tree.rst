@@ -251,7 +251,7 @@ on a macro (26.5 ps in cts-0).
 written by the stage is the same as cts-0's. The measuring script
 failed, as it must, on a copy of the SS SPEF without one leaf net::
 
-  Error: hold_margin.tcl, 208 hold_margin: 1 drivers ahead of a timing check have no parasitics, for example clkbuf_leaf_245_clk_regs/Y
+  Error: hold_margin.tcl, 202 hold_margin: 1 drivers ahead of a timing check have no parasitics, for example clkbuf_leaf_245_clk_regs/Y
 
 Detailed routing, the ECO stage, extraction and ``signoff run`` were not
 run, so the hold buffers in the final database and the sign-off's hold

@@ -1,15 +1,6 @@
 # Hold degradation from a stage to sign-off
 # Usage: [HOLD_STAGE=cts|groute|eco] [HOLD_STAGE_DB=db] [HOLD_FINAL_DB=db] [HOLD_SPEF_DIR=dir]
 #   [HOLD_OUT=dir] [HOLD_NEAR=ps] [HOLD_BAD=1] openroad -no_init -no_splash -exit -threads N scripts/hold_margin.tcl
-#
-# The stage's database (cts.odb, groute.odb or routed.odb by default) is
-# timed as its stage times it, both corners in one session, on placement
-# estimates, global-route estimates or the flow's own extraction. The final
-# database is timed with the sign-off's SPEF, one corner a session. For each
-# hold check in functional mode the degradation is the stage's slack less
-# the sign-off's, at FF and at SS. Endpoints behind a cell that a later
-# stage added or changed are counted apart. HOLD_STAGE_DB=final.odb times
-# one netlist both ways, which measures the estimate alone.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -64,7 +55,10 @@ proc read_pairs {file} {
   return $found
 }
 
-# Stage session: the stage's libraries, constraints and parasitics
+# Stage session: the stage's database (cts.odb, groute.odb or routed.odb
+# unless HOLD_STAGE_DB names another) timed as the stage times it, both
+# corners in one session. HOLD_STAGE_DB=final.odb times one netlist both
+# ways, which measures the estimate alone.
 if {$part eq "stage"} {
   set ::env(FLOW_OUT) $out_dir
   source flow/stages/timing.tcl
@@ -207,7 +201,9 @@ if {$part eq "final"} {
   exit
 }
 
-# Main session: the three timing sessions, then the comparison
+# Main session: the three timing sessions, then the degradation of each
+# endpoint's hold slack, the stage's less the sign-off's. Endpoints behind a
+# cell that a later stage added or resized are counted apart.
 file mkdir $out_dir
 foreach file [list $stage_db $final_db $spef_dir/SS.spef $spef_dir/FF.spef] {
   if {![file exists $file]} {
