@@ -144,8 +144,8 @@ report_means "tree built" [sink_means]
 # (run clean-2). From the root it is clocked 40 to 60 ps at FF ahead of
 # them. Taps lower down the tree, and more buffers on the way, left it too
 # late, because the macros lie 100 to 160 um from the tree's upper buffers.
-# The paths into the macros lose that much setup and keep 130 ps at SS, and
-# the read paths gain it. Branch wires longer than the 151 um that repair_design
+# The paths into the macros lose that much setup, about 100 ps at SS, and
+# kept 80 ps at global route. The read paths gain it. Branch wires longer than the 151 um that repair_design
 # allows made it stop with ORD-2018. The macro's clock pin (25 fF) loads no
 # flop leaf: two macros on one leaf took its clock-pin slew at TT to 86 ps
 # (sign-off run route-3).
