@@ -17,7 +17,7 @@ OPENROAD = $(STAGE_ENV) openroad -no_init -no_splash -exit -threads $(THREADS)
 # the command line because the platform's config overwrites it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad check-lef-keepout check-lef-keepout-bad check-hold own-checks bypass-count bypass-count-bad \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final gds handoff handoff-list check-handoff-sdc check-handoff-sdc-bad macro-paths macro-paths-bad check-lef-keepout check-lef-keepout-bad check-hold own-checks bypass-count bypass-count-bad \
   macro-access macro-access-bad port-trace port-trace-bad \
   check-final check-final-bad check-clocks check-clocks-bad check-scan check-floorplan check-floorplan-bad check-logs report-hold report-hold-bad \
   report-units report-power report-power-bad \
@@ -176,6 +176,18 @@ check-handoff-sdc:
 
 check-handoff-sdc-bad:
 	CHECK_MODE=func CHECK_CORNER=TT CHECK_BAD=1 $(CHECK_SDC) scripts/check_handoff_sdc.tcl
+
+# Worst setup slack at SS and hold slack at FF of the paths into and out of
+# the tile-buffer macros, read from the hand-off views with the func
+# constraints, one corner a session. The -bad twin takes the clock off its
+# port in a copy of the constraints and must fail.
+macro-paths:
+	@status=0; for corner in SS FF; do \
+	  CHECK_CORNER=$$corner $(CHECK_SDC) scripts/macro_paths.tcl || status=1; \
+	done; exit $$status
+
+macro-paths-bad:
+	CHECK_CORNER=SS CHECK_BAD=1 $(CHECK_SDC) scripts/macro_paths.tcl
 
 # The abstract read back by OpenROAD's LEF reader: M1 to M5 open over the
 # north-east keep-out and obstructed elsewhere, M6 to M9 obstructed over it,
