@@ -466,18 +466,20 @@ Floorplan
 
 The block is a square. Its core is sized for 52% starting utilization with
 the macros counted, from the cell area of the synthesized netlist. The
-first synthesis at ``LANES`` = 3 gives 7,748 um2 of cells and the macros
-8,427 um2 (six outlines of 16.72 x 84 um), so the core needs
-``sqrt(16,175 / 0.52)`` = 176.4 um. The flow rounds this up to a whole
+synthesis of release 1.1 at ``LANES`` = 3 gives 6,343 um2 of cells and the
+macros 8,427 um2 (six outlines of 16.72 x 84 um), so the core needs
+``sqrt(14,770 / 0.52)`` = 168.5 um. The flow rounds this up to a whole
 number of 2.16 um steps above the macro row, which gives a core of
-177.12 um inside a 181.44 um die (run record "First placement"). The
-flow recomputes the side from every synthesis.
+170.64 um inside a 174.96 um die and 50.7% starting utilization (run
+clean-3). Release 1.0 had 7,748 um2 of cells and a 181.44 um die. The flow
+recomputes the side from every synthesis, and the macro row, keep-out,
+fence and pins are placed again from it by query.
 
 The six macros stand in one row along the north edge of the core, 84 um
 tall, in three facing pairs: I at the west end, then X, then Y. In each
 pair the west macro is mirrored so that both pin edges face a 10 um
 channel, which holds that pair's SRAM wrappers and data registers. The row
-spans 130.6 um and ends 48.7 um from the east edge, which leaves room for
+spans 130.6 um and ends 42.2 um from the east edge, which leaves room for
 the 20 x 20 um keep-out at the north-east die corner. The keep-out has a
 hard placement blockage, routing blockages on M1 to M5 and no power grid
 below M6. Rows are cut 2 um around every macro.
@@ -488,8 +490,9 @@ above them. The accumulator, merge unit and cost register file take the
 centre. The whole cost register file (its flops, clock gates and read and
 write logic) stays inside one fenced square in the centre of the band below
 the macro row, away from the macro buses at the channel mouths. The fence
-is sized for those cells at 55% density, 11.6% of the core against a limit
-of 12% (run record "Register-file fence round the whole module"). With
+is sized for those cells at 55% density, 8.9% of the core against a limit
+of 12% in release 1.1 (11.6% in release 1.0, run record "Register-file
+fence round the whole module"). With
 only the flops fenced, every read-multiplexer input crossed the fence edge
 and the logic round it congested the routing. The drain, walker,
 field buffer and output stages sit in the east third below the keep-out.
@@ -523,13 +526,29 @@ Clocks
 ------
 
 The clk tree is built from the clk pin at the centre of the south edge.
-The macros' clock pins hang on the register tree, not on a tree of their
-own, so the SRAM read paths see the same insertion delay as the flops
-around them. Each macro has a leaf buffer of its own, fed from the same
-branch as the leaf of the nearest flop, because a macro's clock pin
-(25 fF) on a flop leaf slows the clock edge at that leaf's flops. The pclk tree stays local to the APB bridge. Port registers
-must arrive within 30 ps of the mean arrival, and the project's own script
-measures skew and insertion delay after the tree is built.
+The tree builder puts the clock gates on a tree of their own above the
+register tree, so a gated flop sits fewer buffers down than an ungated
+one. A delay buffer ahead of the gates' tree brings the mean arrival of
+the gated flops to that of the ungated flops at FF, because every scan
+link and data path between the two kinds otherwise carries the
+difference (run record "Clock tree, hold margins and macro clocks").
+
+The macros' clock pins are taken off the net before the tree is built.
+Each macro then gets a branch of its own from the root net of the register
+tree, with a buffer beside the root, one beside the macro's clock pin and
+one between them on a long branch. The macro is so clocked 40 to 60 ps at
+FF ahead of the registers that feed it, which its 50 ps hold time on
+every input needs, and the write paths into it keep most of a cycle. Its
+clock pin (25 fF) loads no flop leaf, because on a flop leaf it slows the
+clock edge at that leaf's flops. The pclk tree stays local to the APB
+bridge. Port registers must arrive within 30 ps of the mean arrival, and
+the project's own script measures skew and insertion delay after the tree
+is built.
+
+The timing repairs keep a hold margin above the 10 ps hold uncertainty
+that covers the measured loss of hold slack from each stage's own estimate
+to the sign-off's extraction at FF: 5 ps at the clock tree, 6 ps at global
+route and at the ECO (``scripts/hold_margin.tcl`` on release 1.0).
 
 Each stream input has 400 ps outside the block and each stream output
 550 ps, counted from the mean clock arrival at the registers. An input
