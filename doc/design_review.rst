@@ -444,7 +444,18 @@ control draw, with no survivor. The proof of mutant 10 was dropped from
 ``scripts/prove_mutants.sh``: with the step words behind clock gates it
 must model both clock edges, and it then took 417 to 1,079 s against the
 script's limit of 1,800 s, for a mutant that the sign-off no longer draws.
-The proof of mutant 18 takes about 25 s and stays. The script now also
+The proof of mutant 18 takes about 25 s and stays.
+
+The register file's ports were then cut to what the merge unit reads and
+writes. On that RTL (commit 9989b69) the draw caught 29 of 30 and 20 of
+20. Survivor 5 holds the select of entry 22 on read port 1 at 0. Port 1
+reads ``anchor | span`` only, with ``span`` 1, 4 or 16 and the anchor
+aligned to its square, so no tiling reaches entry 22 on that port and no
+bench run can kill the mutant, however its stimulus is changed. It is not
+proved equivalent yet: a proof needs the alignment of the anchors as an
+invariant of the merge unit, and the merge-level proof of
+``scripts/prove_mutants.sh`` runs with free inputs, on which the mutant
+does differ. It stands in ``signoff/pending``. The script now also
 proves each rebuilt module equal to its release 1.0 form at every output
 and instant from reset (sections "Rebuilt field buffer against release
 1.0" and "Rebuilt register file against release 1.0"), and its ``--bad``
