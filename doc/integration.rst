@@ -7,8 +7,11 @@ clean-2. The side is recomputed from every synthesis, so take it from the
 with the transform engine abutting its west edge, and you route its east
 edge to the entropy coder. Its APB, clock, reset and scan pins are on the
 south edge. This page gives what the top must provide and what the
-hand-off contains. Figures are those of run clean-2, release 1.0. Where a generated file holds the current figure,
-that file is named and takes precedence.
+hand-off contains. Figures are those of run clean-2, release 1.0, which
+is the signed-off release. Release 1.1 recovers area and power and comes
+out smaller (a 174.96 um square in its first run), but it is not signed
+off and has no hand-off views yet. Where a generated file holds the
+current figure, that file is named and takes precedence.
 
 Hand-off views
 --------------
@@ -270,12 +273,13 @@ every corner. The following rest on the typical view and are estimates:
   the latency and the reference arrival. No port arc runs through a macro,
   because every port path starts or ends at a flop.
 
-Read in OpenSTA with the hand-off views of run eco-3 (the release before
-1.0, not repeated on clean-2) and the func SDC, the
-worst paths into the macros had +189 ps of setup slack at SS and +14.9 ps
-of hold slack at FF. The worst paths out of the macros had +245 ps and
-+209 ps. The hold margin into the macros is therefore the figure that a
-slower or faster real macro would test first.
+Read in OpenSTA with the hand-off views of run clean-2 and the func SDC
+(``make macro-paths``, one corner a session), the worst path into the
+macros had +235.0 ps of setup slack at SS and +14.3 ps of hold slack at FF,
+from ``u_tile_buffers.u_packer.write_data[239]`` to ``u_ram_i_1``. The
+worst paths out of the macros had +263.8 ps at SS and +217.8 ps at FF. The
+hold margin into the macros is therefore the figure that a slower or
+faster real macro would test first.
 
 What was not checked
 --------------------
@@ -283,8 +287,11 @@ What was not checked
 * The hand-off SDC is checked with the final netlist, the kit's Liberty
   (the clock-gate condition removed, see Port budgets) and the block's
   SPEF in OpenSTA only. No other timing tool has read it.
-* The keep-out opening in the LEF has been read back as text only. No
-  placement or routing of a monitor in the corner has been tried with it.
+* The keep-out opening of clean-2's LEF has been read back by OpenROAD's
+  LEF reader (``make check-lef-keepout``): M1 to M5 are open over the
+  corner and obstructed elsewhere, M6 to M9 are obstructed over it, and no
+  pin lies there below M6. No placement or routing of a monitor in the
+  corner has been tried with it.
 * The timing views have not been compared against flat timing of the
   block inside a top.
 * No capture mode of its own and no ATPG patterns are handed off.

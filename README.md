@@ -11,60 +11,80 @@ a bypass in one clock cycle.
 
 ![Routed jxl_bsd](runs/images/routed.png)
 
-**Release 1.0** is commit 2be525f. `make signoff` from an empty build
-folder in a clean clone of that commit, placed beside the specification's
-locked files, rebuilt every stage from the RTL to the GDS, ECO included,
-and `signoff run` gave SIGNOFF PASS in both modes at SS, TT and FF with
-the lock compared: setup +15.6 ps, hold +14.3 ps. The project's own checks,
-the hand-off views and the check of the hand-off SDC passed in the same
-run (run clean-2). `signoff run --release` at the same commit on the same databases then
-passed all 30 of its checks, the lock, the planted faults and the record
-included (run release-3). `signoff/pending` is empty. Rebuild
-the release with `make signoff THREADS=14` from a clean checkout of
-2be525f (run record "Release 1.0").
+**Release 1.0** is commit 2be525f and is the signed-off release. `make
+signoff` from an empty build folder in a clean clone of that commit, placed
+beside the specification's locked files, rebuilt every stage from the RTL
+to the GDS, ECO included, and `signoff run` gave SIGNOFF PASS in both modes
+at SS, TT and FF with the lock compared: setup +15.6 ps, hold +14.3 ps. The
+project's own checks, the hand-off views and the check of the hand-off SDC
+passed in the same run (run clean-2). `signoff run --release` at the same
+commit on the same databases then passed all 30 of its checks, the lock,
+the planted faults and the record included (run release-3). Rebuild the
+release with `make signoff THREADS=14` from a clean checkout of 2be525f
+(run record "Release 1.0"). Clean-2 took 2 h 34 min with 14 threads and
+peaked at 29.3 GB. The same command, tried again from a clean checkout of
+commit bb36bc1 as a new user would, gave the same figures and SIGNOFF PASS
+but took 4 h 15 min (peak 29.4 GB), so the run time varies with the
+machine and its load.
 
-The RTL freeze of commit 718e298 was reopened for the merge unit alone,
-because its loop did not close in one cycle as requirement 6 fixes it
-(design review, section "Merge unit review", and run record "One-cycle
-merge loop"). The RTL is frozen again at 2be525f, whose RTL is that of
-commit f05089a.
+**Release 1.1** recovers area and power at the same clock, function,
+throughput and outline rule, and is not signed off yet. The register file
+and the field buffer were rebuilt with clock gates and one-hot read
+trees, the wide layers are written straight into the draining buffer, and
+the clock-tree stage balances gated and ungated flops, clocks each macro
+ahead of the registers that feed it and repairs hold with margins measured
+against sign-off (run records "Area and power recovery" and "Clock tree,
+hold margins and macro clocks"). Its first whole-flow run (clean-3,
+`make signoff THREADS=12` in a clean clone of commit 9989b69) reached
+detailed routing and was stopped there, so release 1.1 has figures up to
+global route only (run record "Release 1.1, first full run"), and its
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run clean-2, `make signoff` from an empty build folder
-in a clean clone of commit 2be525f beside the specification's locked
-files, and from run release-3, `signoff run --release` at the same
-commit on the same databases (run record "Release 1.0"). A few figures
-come from the project's own checks in the same run, named in the last
-column. Figures on paths into and out of the tile-buffer macros, the
-power figure and the IR drop are estimates, because the macro has only a
-typical Liberty view (see Status).
+Release 1.0 figures come from run clean-2, `make signoff` from an empty
+build folder in a clean clone of commit 2be525f beside the specification's
+locked files, and from run release-3, `signoff run --release` at the same
+commit on the same databases (run record "Release 1.0"). Release 1.1
+figures come from run clean-3 at commit 9989b69, which stopped in detailed
+routing, so its layout figures are those of global route and are not
+sign-off figures. Its bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on the same RTL (run bench-2 of the
+run record "Release 1.1, first full run"). A dash means not measured.
+Figures on paths into and out of the tile-buffer macros, the power and the
+IR drop are estimates, because the macro has only a typical Liberty view
+(see Status).
 
-| target | limit | measured | run |
+| target | limit | release 1.0 (clean-2) | release 1.1 (clean-3) |
 |---|---|---|---|
-| bench, bit-exact against the model | all runs pass | 12 of 12 runs (16 of 16 items) pass | clean-2 |
-| tile throughput (`bench_tile_cycles`, workload) | at most 16,339 cycles | 14,223; worst tile seen 14,721 (`flat`) | clean-2; `flat` at f05089a |
-| merge loop in one cycle, routed, SS | 0 ps | +235.1 ps | clean-2, `merge_loop.tcl` |
-| bypassed merges in every workload tile | non-zero | 42 in each of 6 tiles | clean-2, `bypass-count` |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the other 2 proved equivalent by `prove-mutants` | clean-2 |
-| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | clean-2 |
-| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | clean-2 |
-| setup slack, routed, func | 0 ps | +15.6 ps at SS | clean-2 |
-| hold slack, routed, func and shift | 0 ps | +14.3 ps at FF | clean-2 |
-| slew, capacitance | Liberty limits | none over | clean-2 |
-| clock-pin slew at TT | at most 60 ps | 44.5 ps | clean-2 |
-| port registers from the mean clock arrival | within 30 ps | 5.6 ps at SS | clean-2, `check_clocks.tcl` |
-| cells | plan about 48,000 placed | 61,385 synthesized, 65,194 routed without taps and fill | clean-2 |
-| SLVT share of cells | at most 35% | 7.4% | clean-2, `check_final.tcl` |
-| starting utilization, square outline | 52% | 51.0%, 177.12 um core in a 181.44 um die | clean-2 |
-| register-file region | at most 12% of the core | 11.4% (the whole module) | clean-2, `check_final.tcl` |
-| north-east keep-out clean | no cell, no wire below M6 | clean | clean-2, `check_final.tcl` |
-| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.21% (VDD), 0.75% (VSS), estimate | clean-2 |
-| power at SS, workload | none | 48.6 mW, estimate | clean-2 |
-| DRC, LVS, routing | clean | clean | clean-2 |
-| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,082 at most, chain 8 on pclk; all shift | clean-2, `scan_shift.sh` |
-| four-state check after reset | no unknown control output | pass | clean-2, `scripts/fourstate.sh` |
-| hand-off SDC read alone | no warning, no unconstrained endpoint | pass in both modes at SS, TT and FF | clean-2, `check-handoff-sdc` |
+| bench, bit-exact against the model | all runs pass | 12 of 12 runs (16 of 16 items) pass | 12 of 12 runs pass |
+| tile throughput (`bench_tile_cycles`, workload) | at most 16,339 cycles | 14,223; worst tile seen 14,721 (`flat`) | 14,223 |
+| merge loop in one cycle, routed, SS | 0 ps | +235.1 ps (`merge_loop.tcl`) | - |
+| bypassed merges in every workload tile | non-zero | 42 in each of 6 tiles | - |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the other 2 proved equivalent by `prove-mutants` | 29 of 30, 20 of 20; survivor 5 open |
+| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | see run record |
+| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | 99.1%, 99.2% |
+| rebuilt modules equal to release 1.0 | proved | - | field buffer and register file (through the merge unit) proved, `prove-mutants` |
+| macro accesses in the six workload tiles | the data flow's minimum | 64,032 | 45,600, the minimum (`macro-access`) |
+| setup slack, func | 0 ps | +15.6 ps at SS, routed | +42.0 ps at SS, global route |
+| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | -3.9 ps at FF, global route |
+| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 1,631 to global route (837 at the clock tree) |
+| cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,663 synthesized, 48,155 at global route |
+| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,378 um2 at global route |
+| power outside the macros, SS, workload | at most 11.5 mW | 13.6 mW of 48.6 mW, estimate | - |
+| slew, capacitance | Liberty limits | none over | - |
+| clock-pin slew at TT | at most 60 ps | 44.5 ps | - |
+| port registers from the mean clock arrival | within 30 ps | 5.6 ps at SS (`check_clocks.tcl`) | - |
+| SLVT share of cells | at most 35% | 7.4% | 8.3% at placement |
+| starting utilization, square outline | 52% | 51.0%, 177.12 um core in a 181.44 um die | 50.7%, 170.64 um core in a 174.96 um die |
+| register-file region | at most 12% of the core | 11.4% (the whole module) | 8.9% |
+| north-east keep-out clean | no cell, no wire below M6 | clean | clean at placement |
+| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.21% (VDD), 0.75% (VSS), estimate | - |
+| DRC, LVS, routing | clean | clean | - |
+| scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,082 at most, chain 8 on pclk; all shift | 9 chains, 1,082 at most, chain 8 on pclk, stitched; shift not simulated |
+| four-state check after reset | no unknown control output | pass | - |
+| hand-off SDC read alone | no warning, no unconstrained endpoint | pass in both modes at SS, TT and FF | - |
+| hand-off LEF keep-out, read by OpenROAD | M1 to M5 open, M6 to M9 obstructed | pass on clean-2's LEF (`check-lef-keepout`) | - |
 
 ## Using the repository
 
@@ -85,19 +105,28 @@ the flow's logs. The release is rebuilt and signed off by
 
     make signoff THREADS=14
 
-from a clean checkout, which takes about 2 h 34 min and peaks at 29.3 GB in detailed routing.
+from a clean checkout. For release 1.0 that took 2 h 34 min in one run and
+4 h 15 min in another on the same kind of machine, with a peak of about
+29.4 GB in detailed routing, so plan for the longer figure.
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run`, the project's own checks, the hand-off views, the hand-off SDC check and a list of the views with their sizes; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make own-checks` | `check-final`, `check-clocks`, the scan-shift simulation, the four-state check, `bypass-count` and `prove-mutants` |
+| `make own-checks` | `check-final`, `check-clocks`, the scan-shift simulation, the four-state check, `bypass-count`, `prove-mutants`, `check-hold` and `macro-access` |
 | `make handoff` | GDS, abstract LEF (keep-out open below M6), Liberty at SS, TT and FF, netlist, SPEF, SDC by mode written from the final database, pin list, strap list and scan chains in `build/handoff/` |
 | `make check-handoff-sdc`, `check-handoff-sdc-bad` | each hand-off SDC read with the final netlist, Liberty and SPEF in a fresh OpenSTA session at SS, TT and FF; fails on any warning, unmatched object or unconstrained endpoint; the `-bad` twin renames one port in a copy and must fail |
 | `make bypass-count`, `bypass-count-bad` | bypassed merges in every tile of the workload, counted by a checker bound into the merge unit; 42 a tile required; the `-bad` twin disables the bypass and must fail |
 | `make prove-mutants`, `prove-mutants-bad` | equivalence proofs of the two mutants that no test can tell apart; the `-bad` twin proves nearby mutants that change an output and must fail |
-| `make report-hold` | hold buffers of the clock-tree stage by endpoint class (`HOLD_PATHS=N` adds each class's worst paths); `report-hold-bad` must fail |
+| `make report-hold` | hold buffers of the clock-tree stage by endpoint class (`HOLD_PATHS=N` adds each class's worst paths, `HOLD_DB=final` counts every stage's in the final database); `report-hold-bad` must fail |
+| `make check-hold` | hold buffers of the final database against the release target of 1,500 |
+| `make check-lef-keepout`, `check-lef-keepout-bad` | the hand-off LEF read by OpenROAD: M1 to M5 open over the north-east keep-out and obstructed elsewhere, M6 to M9 obstructed over it, no pin there below M6; the `-bad` twin obstructs M3 in a copy and must fail |
+| `make macro-paths`, `macro-paths-bad` | worst setup (SS) and hold (FF) of the paths into and out of the macros from the hand-off views, one corner a session; the `-bad` twin takes the clock off its port and must fail |
+| `make macro-access`, `macro-access-bad` | each macro's reads and writes in every workload tile against the data flow's minimum; the `-bad` twin keeps the X macros enabled and must fail |
+| `make port-trace`, `port-trace-bad` | every output port of every bench run, cycle by cycle, against the RTL of release 1.0 (`PORT_REFERENCE`); needs the repository's history |
+| `make report-units`, `report-power`, `report-power-bad` | cells and area of each unit from a synthesis with every module kept, and power by unit and cell class from a sign-off run's per-instance figures (`POWER_RUN`) |
+| `openroad -exit scripts/hold_margin.tcl` | hold slack lost from a stage's own estimate to the sign-off's SPEF, by endpoint, one corner a session |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-final`, `check-clocks` | own checks; each has a `-bad` twin that damages the design in memory and must fail |
@@ -106,7 +135,7 @@ Other targets:
 | `bash scripts/fourstate.sh` | the four-state check after reset |
 | `bash scripts/scan_shift.sh [--inject]` | the scan-shift simulation of the final netlist |
 | `openroad -exit scripts/merge_loop.tcl` | the merge loop's worst path at one corner (`LOOP_DB`, `LOOP_SPEF`, `LOOP_CORNER`) |
-| `python3 scripts/guide_map.py GUIDES DIE_DBU OUT.png` | map of global-route usage from a guide file (`build/flow/jxl_bsd/route.guide`, die 181440) |
+| `python3 scripts/guide_map.py GUIDES DIE_DBU OUT.png` | map of global-route usage from a guide file (`build/flow/jxl_bsd/route.guide`, die side in database units) |
 
 The ECO stage (`make eco`) buffers unbuffered input ports, repairs the
 routed database on extracted parasitics and routes it again in a session
@@ -134,27 +163,35 @@ through scan stitching, clock trees, routing, ECO and fill to GDS; the
 hand-off views, with an SDC by mode that stands alone and is checked in a
 fresh timing session; the project's own checks; release 1.0.
 
-Changes since the previous release (runs eco-3 and clean-1, commit 718e298):
+Changes for release 1.1, each with the line of the table in the run record
+"Area and power recovery" that it reduces:
 
-* The merge unit takes one merge in every cycle that has one. A square's
-  rectangle decision runs as six merges in consecutive cycles, and the
-  partition merges take their base through the bypass (specification,
-  section "Merge unit"). Review row 7 is superseded.
-* The clock-tree stage reorders each scan chain by clock net, which cut
-  the hold buffers of that stage from 7,118 to 4,398 on this netlist, those
-  on scan inputs from 4,442 to 2,127 (run record "Hold repair at the clock
-  tree").
-* Timing-driven placement leaves the 36 input ports without loads out of
-  its timing. They had shown it a worst slack of -4.5 ns, and it now sees
-  +59 ps and +128 ps (run record "Timing seen by global placement").
-* The reset runs start from random register values (`+verilator+rand+reset+2`,
-  seed 1 from the sign-off), and the fault of review row 4 now fails all
-  three. The fault of row R2 is caught by the bench's own field-order check
-  as well as by the RTL assertion. The case `lane_end` kills a survivor of
-  the accumulator, and the two mutants that no test can tell apart are
-  proved equivalent by `make prove-mutants`, under the conditions listed in
-  the design review, section "Surviving mutants" (run record "Bench
-  weaknesses and surviving mutants").
+* Register file (16,223 synthesized cells and 1,850 um2 in release 1.0):
+  one-hot AND-OR read ports with the decode shared by a port's bits, read
+  ports 1 to 3 cut to the cost and write port 1 to a type that clears the
+  cost, because the merge unit uses no more. 9,796 cells and 1,327 um2.
+  The file is proved equal to release 1.0 through the merge unit by `make
+  prove-mutants`.
+* Field buffer (14,382 cells, 1,772 um2 and 2.15 mW of register power):
+  a clock gate for each of the 128 step words in place of a hold
+  multiplexer on each of the 2,048 flops, and one-hot read ports. About
+  6,280 cells and 1,131 um2, proved equal to release 1.0.
+* Tile buffers: the wide layers are written straight into the draining
+  buffer, which removes 3,072 macro accesses a tile that served nothing
+  (64,032 to 45,600 in the six workload tiles, the data flow's minimum).
+  The change was read by a fresh reviewer (design review, section
+  "Tile-buffer write review"). The sign-off's macro power does not follow
+  access counts, because the macro's Liberty charges its clock pin on
+  every edge.
+* Clock tree (4,438 hold buffers at the clock tree): the gated flops are
+  balanced with the ungated ones, each macro is clocked 40 to 60 ps at FF
+  ahead of the registers that feed it, and the hold margins come from the
+  measured loss of slack to sign-off. 837 hold buffers at the clock tree on
+  the recovered netlist (run record "Clock tree, hold margins and macro
+  clocks").
+* The hand-off LEF's keep-out opening is read back by OpenROAD's LEF
+  reader (`check-lef-keepout`), and the macro path slacks of the
+  integration notes come from a script (`macro-paths`).
 
 Estimates: the tile-buffer macro has only a typical Liberty, used at SS and
 FF with a wider derate (0.90 and 1.10 on its cell delays, against 0.95 and
@@ -163,10 +200,12 @@ IR drop (which also assumes 3 mW a macro) and the hand-off Liberty's view of
 the macros are therefore estimates (specification, section "Tile
 buffers", and the integration notes).
 
-Open: none in `signoff/pending`. The sign-off command still lists the two
-proved mutants as survivors, because its own proof did not finish on the
-whole design. The input-port, macro-input and mixed classes of hold buffers
-were not changed. The keep-out opening of the hand-off LEF has been read
-back only as text. The synthesized cell count is well above the plan's
-estimate of 48,000 because the cost register file and the field buffer are
-larger than budgeted.
+Open, and listed in `signoff/pending`: release 1.1 is not signed off,
+because its first whole-flow run (clean-3) stopped in detailed routing.
+At global route it had 1,631 hold buffers against 1,500, because routing
+made one branch of the clock gates' tree 122 ps slow at FF, and 7,378 um2
+of cells against 6,900. Its power outside the macros has not been
+measured. Mutant survivor 5 of the register file cannot be reached by any
+bench and is not yet proved equivalent. The integration notes still give
+release 1.0's figures, and the hand-off views of release 1.1 have not
+been built.
