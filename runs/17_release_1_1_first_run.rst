@@ -109,8 +109,12 @@ The ECO, the final database, the GDS, ``signoff run``, the project's own
 checks of the final database, the hand-off views and ``signoff run
 --release`` did not run on release 1.1. The power of release 1.1 and the
 table of the run record "Area and power recovery" for release 1.1 need the
-sign-off run and are not given. Before the run, the bench, coverage and
-mutants passed on the same RTL (``signoff run --only
-lock,design,bench,coverage,mutants``), ``scripts/prove_mutants.sh`` gave
+sign-off run and are not given. On the same RTL, run bench-2 (``signoff
+run --only lock,design,bench,coverage,mutants``) passed with 12 of 12 bench
+runs, ``bench_tile_cycles`` 14,223, 99.1% of lines and 99.2% of branches,
+and 29 of 30 and 20 of 20 mutants (survivor 5 is described in the design
+review, section "Surviving mutants"). Run faults-1 (``--only
+lock,design,bench,faults``) caught 17 of 17 planted faults in 577 s.
+``scripts/prove_mutants.sh`` gave
 PROVED for the three proofs and ``--bad`` gave DIFFERS for each, and a CI
 dry run of ``.ci/run`` with an empty HOME passed in 638 s.

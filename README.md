@@ -49,8 +49,9 @@ commit on the same databases (run record "Release 1.0"). Release 1.1
 figures come from run clean-3 at commit 9989b69, which stopped in detailed
 routing, so its layout figures are those of global route and are not
 sign-off figures. Its bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the same RTL (run bench-2 of the
-run record "Release 1.1, first full run"). A dash means not measured.
+lock,design,bench,coverage,mutants` and `--only lock,design,bench,faults`
+on the same RTL (runs bench-2 and faults-1 of the run record "Release 1.1,
+first full run"). A dash means not measured.
 Figures on paths into and out of the tile-buffer macros, the power and the
 IR drop are estimates, because the macro has only a typical Liberty view
 (see Status).
@@ -62,7 +63,7 @@ IR drop are estimates, because the macro has only a typical Liberty view
 | merge loop in one cycle, routed, SS | 0 ps | +235.1 ps (`merge_loop.tcl`) | - |
 | bypassed merges in every workload tile | non-zero | 42 in each of 6 tiles | - |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the other 2 proved equivalent by `prove-mutants` | 29 of 30, 20 of 20; survivor 5 open |
-| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | see run record |
+| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | 17 of 17 rows (run faults-1) |
 | line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | 99.1%, 99.2% |
 | rebuilt modules equal to release 1.0 | proved | - | field buffer and register file (through the merge unit) proved, `prove-mutants` |
 | macro accesses in the six workload tiles | the data flow's minimum | 64,032 | 45,600, the minimum (`macro-access`) |
