@@ -51,9 +51,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 # buffers in series, instead of trees.
 set_max_fanout 24 [current_design]
 
-# Place pins from a quick initial placement, then the cells with the pins
+# Place pins from a quick initial placement, then the cells with the pins.
+# The target density stays close to the utilization. At 0.60 the field
+# buffer's read trees packed into two discs, routing detoured the gates'
+# clock tree round them, and one branch came 90 ps late at FF (run record
+# "Release 1.1, first full run").
 step "place: global placement"
-set density 0.60
+set density 0.55
 global_placement -skip_io -skip_nesterov_place -density $density
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
 
