@@ -7,8 +7,8 @@ into the draining buffer, and the clock-tree stage of run record "Clock
 tree, hold margins and macro clocks". It is ``make signoff THREADS=12
 SIGNOFF_FLAGS=--record`` in a clean clone of commit 9989b69 beside the
 specification's locked files, from an empty build folder. It reached
-detailed routing and did not finish in the working session, so there is no
-routed, extracted or signed-off figure of release 1.1 yet. Release 1.0
+detailed routing and was stopped there, so there is no routed, extracted
+or signed-off figure of release 1.1 yet. Release 1.0
 stays the signed-off release.
 
 .. image:: images/clean3_groute.png
@@ -101,10 +101,64 @@ should spread them (a density padding or a fence for the field buffer) and
 judge the result at global route by its congestion map before detailed
 routing.
 
+Placement density, judged at global route
+-----------------------------------------
+
+Global placement ran at a target density of 0.60 with the cells and macros
+at 52.8% of the core, so the placer packed the field buffer up to the
+target and left a third of the band below the macros nearly empty. Run e1
+lowers the target to 0.55 and reruns placement, scan stitching, the clock
+tree and global route from clean-3's power-grid database, with the flow of
+clean-3 otherwise and 4 threads. The arrivals of the gated flops at FF are
+those of a query of each global-route database with global-route
+parasitics, the mean of each clock gate's flops:
+
+=====================================  ==============  ==============
+figure                                 clean-3         e1
+=====================================  ==============  ==============
+placement target density               0.60            0.55
+placed setup at SS                     \+136.0 ps      \+121.2 ps
+ungated flops, mean arrival at FF      191.1 ps        197.4 ps
+field-buffer gates, latest at FF       282.5 ps        229.0 ps
+register-file gates, latest at FF      218.2 ps        222.3 ps
+hold buffers, clock tree               837             967
+hold buffers, global route             794             147
+hold buffers to global route           1,631           1,114
+setup at SS, global route              \+42.0 ps       \+22.0 ps
+hold at FF, global route               -3.9 ps         \+6.0 ps
+global-route wire length               566.9 mm        566.4 mm
+cells at global route, without taps    48,155          47,696
+cell area at global route              7,378 um2       7,339 um2
+=====================================  ==============  ==============
+
+The latest field-buffer gate now lies 32 ps after the mean of the ungated
+flops at FF, against 91 ps, and the hold repair at global route needs 147
+buffers in place of 794. Global route still needed eleven extra rounds to
+remove its overflow in both runs. The worst setup path at global route is
+a register-file clock-gate enable from ``u_merge.read_address[4]`` in e1,
+at +22.0 ps. ``scripts/check_floorplan.tcl`` passed on e1's placed
+database. Commit 'Placement: target density near the utilization' takes
+the density of e1 into the flow.
+
+.. image:: images/e1_groute.png
+   :width: 480
+
+In e1 the clock-tree stage found the gated flops 0.8 ps early on the tree
+as built, and its balance still added one delay buffer, which left them
+12.2 ps late at FF::
+
+  cts: tree built, mean clk arrival: ungated 308.4 ps at SS, 172.4 at FF; gated 316.5 ps at SS, 171.6 at FF
+  cts: 1 delay buffers ahead of the clock gates, gated flops -12.2 ps before the ungated at FF
+
+The balance now adds a buffer only for a gap of 10 ps or more.
+
 What was not run
 ----------------
 
-The run was stopped in detailed routing at the end of the working session.
+Clean-3 was stopped at 11:54, 91 minutes into detailed routing, in the
+first optimization pass (40% done with 22,141 violations), because it
+could not finish in the working session and the placement that it routed
+had been replaced by that of run e1.
 The ECO, the final database, the GDS, ``signoff run``, the project's own
 checks of the final database, the hand-off views and ``signoff run
 --release`` did not run on release 1.1. The power of release 1.1 and the

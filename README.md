@@ -68,10 +68,10 @@ IR drop are estimates, because the macro has only a typical Liberty view
 | rebuilt modules equal to release 1.0 | proved | - | field buffer and register file (through the merge unit) proved, `prove-mutants` |
 | macro accesses in the six workload tiles | the data flow's minimum | 64,032 | 45,600, the minimum (`macro-access`) |
 | setup slack, func | 0 ps | +15.6 ps at SS, routed | +42.0 ps at SS, global route |
-| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | -3.9 ps at FF, global route |
-| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 1,631 to global route (837 at the clock tree) |
+| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | -3.9 ps at FF, global route; +6.0 ps in run e1 |
+| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 1,631 to global route (837 at the clock tree); 1,114 in run e1 |
 | cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,663 synthesized, 48,155 at global route |
-| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,378 um2 at global route |
+| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,378 um2 at global route; 7,339 in run e1 |
 | power outside the macros, SS, workload | at most 11.5 mW | 13.6 mW of 48.6 mW, estimate | - |
 | slew, capacitance | Liberty limits | none over | - |
 | clock-pin slew at TT | at most 60 ps | 44.5 ps | - |
@@ -204,8 +204,11 @@ buffers", and the integration notes).
 Open, and listed in `signoff/pending`: release 1.1 is not signed off,
 because its first whole-flow run (clean-3) stopped in detailed routing.
 At global route it had 1,631 hold buffers against 1,500, because routing
-made one branch of the clock gates' tree 122 ps slow at FF, and 7,378 um2
-of cells against 6,900. Its power outside the macros has not been
+detoured one branch of the clock gates' tree round the packed field buffer,
+and 7,378 um2 of cells against 6,900. Run e1, which places at a target
+density of 0.55 in place of 0.60, had 1,114 hold buffers and hold met at
+global route, and the flow now places so, but no run has taken it through
+detailed routing. Its power outside the macros has not been
 measured. Mutant survivor 5 of the register file cannot be reached by any
 bench and is not yet proved equivalent. The integration notes still give
 release 1.0's figures, and the hand-off views of release 1.1 have not
