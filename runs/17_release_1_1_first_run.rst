@@ -150,7 +150,12 @@ as built, and its balance still added one delay buffer, which left them
   cts: tree built, mean clk arrival: ungated 308.4 ps at SS, 172.4 at FF; gated 316.5 ps at SS, 171.6 at FF
   cts: 1 delay buffers ahead of the clock gates, gated flops -12.2 ps before the ungated at FF
 
-The balance now adds a buffer only for a gap of 10 ps or more.
+Run e2 tried a floor of 10 ps on that balance from e1's stitched
+database. It added no delay buffer and left the gated flops 7.5 ps early
+at FF. Setup at global route rose from +22.0 to +27.2 ps, but the hold
+buffers rose from 967 to 953 at the clock tree and from 147 to 318 at
+global route, 1,271 in all against 1,114, so the floor was taken back and
+the flow keeps e1's balance.
 
 What was not run
 ----------------

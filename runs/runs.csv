@@ -40,3 +40,4 @@ tree-c4,16_clock_tree,f05089a,3,clock tree,61385,,,,,,,31371,as tree-r4 with a B
 hold-2,16_clock_tree,f05089a,3,global route,61385,,30.1,0,6.0,,,31371,commit 5c4c5d4; macros on branches from the register tree's root; one delay buffer ahead of the gates' tree; hold margins 5/6/6 ps; 522 hold buffers at the clock tree (197 scan and 316 port) and 50 at global route; 543.2 mm routed
 clean-3,17_release_1_1_first_run,9989b69,3,detailed route,45663,48155,42.0,0,-3.9,0,,29118,commit 9989b69 by make signoff THREADS=12 from a clean clone beside the locked files; 837 hold buffers at the clock tree and 794 at global route; figures at global route; stopped in detailed routing at the end of the session
 e1,17_release_1_1_first_run,9989b69,3,global route,45663,47696,22.0,0,6.0,0,,29118,placement target density 0.55 in place of 0.60 from clean-3 power grid; field-buffer gates 32 ps after the ungated flops at FF instead of 91; 967 hold buffers at the clock tree and 147 at global route
+e2,17_release_1_1_first_run,9989b69,3,global route,45663,,27.2,0,6.0,0,,29118,as e1 with a 10 ps floor on the gate balance; no delay buffer; 953 hold buffers at the clock tree and 318 at global route; floor taken back
