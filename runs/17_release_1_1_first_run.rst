@@ -153,7 +153,7 @@ as built, and its balance still added one delay buffer, which left them
 Run e2 tried a floor of 10 ps on that balance from e1's stitched
 database. It added no delay buffer and left the gated flops 7.5 ps early
 at FF. Setup at global route rose from +22.0 to +27.2 ps, but the hold
-buffers rose from 967 to 953 at the clock tree and from 147 to 318 at
+buffers went from 967 to 953 at the clock tree and from 147 to 318 at
 global route, 1,271 in all against 1,114, so the floor was taken back and
 the flow keeps e1's balance.
 
