@@ -41,3 +41,5 @@ hold-2,16_clock_tree,f05089a,3,global route,61385,,30.1,0,6.0,,,31371,commit 5c4
 clean-3,17_release_1_1_first_run,9989b69,3,detailed route,45663,48155,42.0,0,-3.9,0,,29118,commit 9989b69 by make signoff THREADS=12 from a clean clone beside the locked files; 837 hold buffers at the clock tree and 794 at global route; figures at global route; stopped in detailed routing at the end of the session
 e1,17_release_1_1_first_run,9989b69,3,global route,45663,47696,22.0,0,6.0,0,,29118,placement target density 0.55 in place of 0.60 from clean-3 power grid; field-buffer gates 32 ps after the ungated flops at FF instead of 91; 967 hold buffers at the clock tree and 147 at global route
 e2,17_release_1_1_first_run,9989b69,3,global route,45663,,27.2,0,6.0,0,,29118,as e1 with a 10 ps floor on the gate balance; no delay buffer; 953 hold buffers at the clock tree and 318 at global route; floor taken back
+clean-4,18_release_1_1,8a2cd1c,3,detailed route,45663,47696,22.0,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone; e1's figures to the last digit at global route in 17 minutes; stopped 7 minutes into detailed routing for clean-5
+e3,18_release_1_1,8a2cd1c,3,global route,45663,46398,24.1,0,6.0,0,,29118,clock tree built on the clock ports' nets alone so that each gate drives its flops (ICGx3/ICGx4 at their flops' middle); 463 clock cells in place of 1282; 668 hold buffers at the clock tree and 88 at global route; 7100 um2

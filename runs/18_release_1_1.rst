@@ -1,0 +1,113 @@
+Release 1.1: clock gates without trees, and the release run
+===========================================================
+
+This record follows "Release 1.1, first full run". Run clean-4 (``make
+signoff THREADS=12`` in a clean clone of commit 8a2cd1c, started at 12:37)
+reached global route in 17 minutes with e1's figures to the last digit:
+47,696 cells, setup +22.0 ps at SS and hold +6.0 ps at FF. Run e3, started
+beside it, changed the clock-tree stage so that each clock gate drives its
+own flops. Clean-4 was stopped 7 minutes into detailed routing, and the
+release run clean-5 started from the commit that took e3 in.
+
+Run e3: the clock gates drive their flops
+-----------------------------------------
+
+Cause
+~~~~~
+
+The table of the record "Area and power recovery" gives 186.3 um2 and
+4.04 mW to 918 clock-tree cells in release 1.0, and the first full run of
+release 1.1 left 7,339 um2 of cells at global route against the goal of
+6,900. Counted by master and instance name at global route in the database of
+run clean-4, which repeated e1's figures to the last digit, the clock
+tree
+held 1,282 cells and 285.3 um2:
+
+==============================================  =======  ========
+clock cells in e1 at global route                cells       um2
+==============================================  =======  ========
+root buffer under each gate (BUFx12f)              224      58.8
+two leaf buffers under each gate (BUFx12f)         448     117.6
+register tree, macro branches, gate delay         495      88.8
+dummy loads (``clkload``, BUFx8)                   115      20.1
+total                                            1,282     285.3
+==============================================  =======  ========
+
+The tree builder took every clock net behind a gate as a net of its own
+and gave it a root buffer and two leaf clusters, though each of the 128
+field-buffer gates clocks 16 flops and each of the 96 register-file and
+``wide_store`` gates 24, within about 40 um. Those 672 BUFx12f cells take
+176.4 um2. Without them the gated flops came 20.3 ps earlier at FF and
+33.8 ps earlier at SS on the tree as built (e1 and e3 below), and the
+stage's balance makes that up with its delay buffer ahead of the gates.
+
+Fix
+~~~
+
+``flow/stages/cts.tcl`` builds the tree on the two clock ports' nets
+alone (``clock_tree_synthesis -clk_nets {clk pclk}``). The gates stay
+sinks of the tree, and their output nets get no buffers. Before the tree
+is built, each gate moves to the middle of its flops and takes the size
+for its load: ICGx3 (0.292 um2) for 16 clock pins and ICGx4 (0.306 um2)
+for 24, in place of ICGx1 (0.262 um2). The stage's balance of gated and
+ungated flops and the macro branches are unchanged. Run e3 started from
+e1's stitched database (``scanned.odb``) and ran the clock-tree and
+global-route stages with 3 threads. The stage's own lines::
+
+  cts: 224 clock gates sized and moved to the middle of their flops
+  cts: tree built, mean clk arrival: ungated 308.8 ps at SS, 172.6 at FF; gated 282.7 ps at SS, 151.3 at FF
+  cts: 1 delay buffers ahead of the clock gates, gated flops 8.5 ps before the ungated at FF
+  cts: scan_en=0 slow setup 38.2 ps hold 7.9 ps
+  groute: scan_en=0 slow setup 24.1 ps hold 9.4 ps
+  scan_en=0 fast setup 278.4 ps hold 6.0 ps
+
+A first version removed the buffers from the built tree with OpenDB
+calls instead. OpenROAD then stopped with signal 11 in
+``rsz::RepairDesign::repairDriver`` at the stage's first
+``repair_design``, also with the register file's gates left out, so the
+tree is now not built below the gates at all.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both columns are from the same stitched database; figures at global
+route unless named. Arrivals are from ``clock_arrival`` on global-route
+parasitics, as in the first full run's record.
+
+=====================================  ==============  ==============
+figure                                 e1              e3
+=====================================  ==============  ==============
+clock-tree cells                       1,282           463
+clock-tree cell area                   285.3 um2       85.8 um2
+ungated flops, mean arrival at FF      197.4 ps        181.5 ps
+gates, mean of their flops at FF       213.3 ps        182.9 ps
+gates, earliest and latest at FF       180.9, 229.0    164.8, 202.8
+hold buffers, clock tree               967             668
+hold buffers, global route             147             88
+hold buffers to global route           1,114           756
+setup at SS, clock tree                \+30.5 ps       \+38.2 ps
+setup at SS, global route              \+22.0 ps       \+24.1 ps
+hold at FF, global route               \+6.0 ps        \+6.0 ps
+global-route overflow                  0               0
+global-route wire length               566.4 mm        539.5 mm
+cells at global route, without taps    47,696          46,398
+cell area at global route              7,339 um2       7,100 um2
+=====================================  ==============  ==============
+
+Cells and areas were counted by master and instance name in each
+database. The gated flops now sit 1.4 ps after the ungated ones on
+average at FF, and the spread of the gates narrowed from 48 to 38 ps.
+Global routing left no overflow in M1 to M7, with 35.5% of M2 and 34.7%
+of M3 in use (37.5% and 37.4% in e1).
+
+The kit's gates of other sizes keep the cell's function, and
+``signoff run --only equiv`` and ``--only structure`` on e3's
+global-route database, given in place of a final one, both passed (6 of
+6 and 7 of 7 items). Sign-off's clocks check (clock-pin slew at TT) needs
+extracted parasitics and did not run on e3.
+
+.. image:: images/e3_groute.png
+   :width: 480
+
+Commit 'Clock tree: the tree is built on the clock ports' nets alone'
+takes e3 into the flow.
