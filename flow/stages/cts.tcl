@@ -28,43 +28,12 @@ foreach inst [$block getInsts] {
 }
 step "cts: [llength $macros] macro clock pins taken off the tree"
 
-# Let each clock gate drive its own flops. Given every clock net, the tree
-# builder put a root buffer and two leaf buffers (BUFx12f) under each of
-# the 224 gates, though a gate clocks only 16 to 24 flops within about
-# 40 um: 672 buffers, 176 um2 of the 7,339 um2 of cells at global route in
-# run e1. The tree is now built on the two clock ports' nets alone, which
-# leaves the gated nets without buffers. Each gate moves to the middle of
-# its flops and takes the size for its load: ICGx3 for 16 clock pins,
-# ICGx4 for 24. In run e3 the clock cells fell from 1,282 to 463 and the
-# hold buffers to global route from 1,114 to 756.
-set direct_gates 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    if {[[$sink getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-      error "cts: gate [$gate getName] clocks [[$sink getInst] getName]/[[$sink getMTerm] getName], not a flop"
-    }
-    lassign [[$sink getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set size [expr {[llength $sinks] > 16 ? "ICGx4_ASAP7_75t_R" : "ICGx3_ASAP7_75t_R"}]
-  $gate swapMaster [[ord::get_db] findMaster $size]
-  $gate setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  incr direct_gates
-}
-step "cts: $direct_gates clock gates sized and moved to the middle of their flops"
-
 # Clock wires on M5 and above, estimated with M5's resistance. Leaf
 # clusters stay small so that the clock-pin slew stays low at every corner.
+# Every clock net gets a tree, the clock gates' too. With the tree built on
+# the clock ports' nets alone, each gate (sized ICGx3 or ICGx4) drove its
+# 16 or 24 flops directly, and their clock pins reached 118 ps in the field
+# buffer and 167 ps in the register file at TT against 60 (run clean-5).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -72,7 +41,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 40 \
-  -clk_nets {clk pclk} \
   -repair_clock_nets
 
 # Clock tree queries
@@ -233,10 +201,9 @@ foreach macro $macros {
 
 # Balance the gated flops with the ungated ones. The tree builder puts the
 # clock gates on a tree of their own, so that a gated flop sits three tree
-# buffers and the gate down, and an ungated one seven buffers down the
-# register tree. The gated flops were clocked 21 ps at FF before the
-# ungated ones (run e3; 22 ps in clean-2, with two buffers below each
-# gate). Each delay buffer goes on
+# buffers, the gate and two buffers of its own down, and an ungated one
+# seven buffers down the register tree. The gated flops were clocked 22 ps
+# at FF before the ungated ones (run clean-2). Each delay buffer goes on
 # the root of the gates' tree, ahead of every gate, and buffers are added
 # while the gap left at FF is more than half of what the last one gained.
 set means [sink_means]
