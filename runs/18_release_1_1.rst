@@ -111,3 +111,79 @@ extracted parasitics and did not run on e3.
 
 Commit 'Clock tree: the tree is built on the clock ports' nets alone'
 takes e3 into the flow.
+
+Run clean-5: the release candidate with e3, and the clock-pin slew
+-----------------------------------------------------------------
+
+Clean-5 was ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 151c4f0 (e3 in the flow) beside the locked files,
+with an empty build folder, started at 13:03. It repeated e3's figures
+to global route and routed quickly: the first pass of detailed routing
+took 6 min 11 s with 19,570 violations (25 min 5 s and 26,931 in
+clean-3), the routing ended clean after 22 minutes, and the ECO's second
+routing after 23. ``signoff run`` gave its verdict at 14:16, 73 minutes
+after the start::
+
+  FAIL  clocks       14 of 16 items passed, 253 s
+          fail slew/func/TT: 166.82 ps (at most 60), u_merge.u_regfile/cost[233]$_SDFF_PN0_/CLK; 3585 of 8717 pins over
+          fail slew/shift/TT: 166.82 ps (at most 60), u_merge.u_regfile/cost[233]$_SDFF_PN0_/CLK; 3585 of 8717 pins over
+  FAIL  goals        4 of 6 items passed, 0 s
+          fail pending/cell_power_mw: nothing fails under the pending row jxl_bsd:goals:cell_power_mw: remove the row
+          fail cell_area_um2: 7107.3 (at most 6900)
+  SIGNOFF FAIL jxl_bsd (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passed, DRC, LVS, timing in both modes at SS, TT and
+FF, IR drop, the bench on the netlists and the 17 planted faults
+included. The make was stopped in the project's own checks after the
+verdict.
+
+Cause
+~~~~~
+
+Sign-off's TT timing table gives the clock-pin slew of every register.
+All 2,048 field-buffer flops (16 behind an ICGx3, at most 118 ps, 100 ps
+on average) and the 1,536 register-file flops (24 behind an ICGx4, at
+most 167 ps) were over 60 ps. The 640 ``wide_store`` flops, 20 behind an
+ICGx4 beside the merge unit's datapath, stayed under it. The gate's
+output stage is weak: ICGx4's Liberty gives 55 ps of rising transition at
+TT into 23 fF and 105 ps into 46 fF. An entry's 24 flops spread over the
+register-file region, because the read trees place them by bit, so one
+gate's net spans most of the region. The run was judged at global route
+by its slack, hold and cell counts, and the clock-pin slew, which the
+flow does not report, was first seen at sign-off.
+
+Fix
+~~~
+
+Commit 'Clock tree: every clock net gets its tree again' gives the gated
+nets their trees back, the flow of clean-4 with a comment on why. Run
+clean-6 is the release run from it.
+
+Figures of clean-5
+~~~~~~~~~~~~~~~~~~
+
+From the sign-off's ``report.json`` and, for the classes, from cell names
+in ``final.odb``:
+
+=====================================  ======================
+figure                                 clean-5
+=====================================  ======================
+setup, func, SS / TT / FF              \+21.8 / +247.1 / +290.6 ps
+hold, func and shift, FF / SS / TT     \+5.2 / +8.4 / +9.2 ps
+placed cells without taps and fill     46,493
+standard-cell area                     7,107.3 um2
+of which clock tree                    463 cells, 85.8 um2
+of which hold buffers                  831 cells, 60.6 um2
+of which repair buffers                2,639 cells, 211.7 um2
+power at SS on the workload            45.89 mW
+of which macros (estimate)             35.00 mW
+standard cells (``cell_power_mw``)     10.89 mW
+of which clock tree                    3.40 mW
+clock-pin slew at TT                   166.8 ps (at most 60)
+IR drop at SS                          1.05%
+utilization                            53.8%
+=====================================  ======================
+
+The power outside the macros met its goal of 11.5 mW here, with the
+gates' buffers gone. Clean-6 puts them back, so its figure is the one
+that counts for the release.
