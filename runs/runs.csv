@@ -43,3 +43,4 @@ e1,17_release_1_1_first_run,9989b69,3,global route,45663,47696,22.0,0,6.0,0,,291
 e2,17_release_1_1_first_run,9989b69,3,global route,45663,,27.2,0,6.0,0,,29118,as e1 with a 10 ps floor on the gate balance; no delay buffer; 953 hold buffers at the clock tree and 318 at global route; floor taken back
 clean-4,18_release_1_1,8a2cd1c,3,detailed route,45663,47696,22.0,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone; e1's figures to the last digit at global route in 17 minutes; stopped 7 minutes into detailed routing for clean-5
 e3,18_release_1_1,8a2cd1c,3,global route,45663,46398,24.1,0,6.0,0,,29118,clock tree built on the clock ports' nets alone so that each gate drives its flops (ICGx3/ICGx4 at their flops' middle); 463 clock cells in place of 1282; 668 hold buffers at the clock tree and 88 at global route; 7100 um2
+clean-5,18_release_1_1,151c4f0,3,sign-off,45663,46493,21.8,0,5.2,0,0,29118,make signoff THREADS=12 from a clean clone with e3 in the flow; SIGNOFF FAIL on clock-pin slew at TT (166.8 ps against 60 behind the clock gates) and cell_area_um2 7107.3; cell_power_mw 10.89; 831 hold buffers; stopped in the own checks
