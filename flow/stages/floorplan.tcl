@@ -129,12 +129,17 @@ if {![llength $regfile]} {
   error "floorplan: no cells under u_merge.u_regfile"
 }
 
-# Size the fence at 55%. Global placement counts the row gaps under the
+# Size the fence at 45%. Global placement counts the row gaps under the
 # keep-out (323 um2) as fixed cells inside the fence as well and raises the
-# fence's target density to its apparent fill (0.72 here), which spreads the
-# register file evenly over the whole square.
+# fence's target density to its apparent fill (0.72 at 55%), which spreads
+# the register file evenly over the whole square. At 55% the rebuilt file's
+# one-hot read trees filled the fence to 56% at global route, and its
+# clock-tree leaf nets were guided up to M7 and back round the crowded
+# gcells: 251 um of guides for 13 flops in a 25 x 41 um box, where release
+# 1.0 had 95 um on M1 to M4. Their clock pins then estimated 173 ps at SS
+# on the global route (run clean-6), against 60 ps at TT at sign-off.
 set core_area [expr {$core_side * $core_side}]
-set region_area [expr {$regfile_area / 0.55}]
+set region_area [expr {$regfile_area / 0.45}]
 if {$region_area > 0.12 * $core_area} {
   error [format "floorplan: the register file needs %.1f%% of the core, over 12%%" [expr {100.0 * $region_area / $core_area}]]
 }
