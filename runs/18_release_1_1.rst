@@ -187,3 +187,73 @@ utilization                            53.8%
 The power outside the macros met its goal of 11.5 mW here, with the
 gates' buffers gone. Clean-6 puts them back, so its figure is the one
 that counts for the release.
+
+Run clean-6: the trees back, and the register file's clock slew
+---------------------------------------------------------------
+
+Clean-6 was ``make signoff THREADS=12`` in a clean clone of commit
+3591d48 (the trees under the gates back), started at 14:13. It repeated
+clean-4's figures to global route. Its first pass of detailed routing
+took 23 min 11 s with 25,634 violations, against 6 min 11 s in clean-5.
+
+The clock-pin slew that failed clean-5 was then estimated on each
+database with global-route parasitics at the flow's corners
+(``estimate_parasitics -global_routing``, worst of SS and FF, by a script
+that is not part of the repository). On clean-2's global-route database
+this estimate gave 48.7 ps in the register file, and sign-off gave 48.6 ps
+at SS on the routed one, so the estimate reads sign-off's SS figure
+closely. Sign-off's bound is 60 ps at TT, and on clean-5 TT read 0.71 of
+SS in the register file.
+
+==================  ============  ==============  ============  ==========
+clock pins, worst   clean-2       clean-5 (e3)    clean-6       e3b
+at global route
+==================  ============  ==============  ============  ==========
+field buffer        36.5 ps       176.8 ps        56.2 ps       78.7 ps
+register file       48.7 ps       213.3 ps        173.5 ps      176.3 ps
+``wide_store``      22.2 ps       79.8 ps         22.2 ps       35.4 ps
+other flops         39.0 ps       66.5 ps         66.5 ps       66.5 ps
+register-file pins  0             1,536           240           291
+over 60 ps
+==================  ============  ==============  ============  ==========
+
+Clean-6 would so have failed sign-off's clock check in the register
+file as well, with the builder's trees under every gate, and it was
+stopped at 15:27 in its second pass of detailed routing. The worst leaf
+net, ``clknet_1_0__leaf_u_merge.u_regfile/entries[21].gated_clk``, drives
+13 flops in a 25 x 41 um box from a BUFx12f with 29.3 fF of wire. Its
+route guides run 36, 56, 35, 54, 36 and 34 um on M2 to M7, 251 um in all
+with every layer change a via stack, where clean-2's same net had 95 um on
+M1 to M4. The fence held 56.2% of its area in cells at global route (53.5%
+in clean-2), and the rebuilt file's one-hot read trees carry each select
+to 24 bits of a port, so its gcells are crowded and the global router
+took the clock nets round them. Commit 'Floorplan: register-file fence at
+45%' gives the fence 10.9% of the core in place of 8.9% (limit 12%).
+Clean-7 is the release run from it.
+
+Run e3b: one leaf buffer under each gate outside the register file
+------------------------------------------------------------------
+
+E3b started from e1's stitched database, beside clean-6, with 3 threads.
+The 128 field-buffer gates and the 32 ``wide_store`` gates each got one
+BUFx12f in the middle of their flops, placed by the stage before the tree
+is built, and the tree was built on the clock ports' nets and the
+register-file gates' nets only (``-clk_nets``). The register file's gates
+kept the builder's trees.
+
+======================================  ==============  ==============
+figure at global route                  e1 (clean-6)    e3b
+======================================  ==============  ==============
+clock-tree cells                        1,282           852
+hold buffers, clock tree                967             743
+hold buffers, global route              147             387
+setup at SS / hold at FF                \+22.0 / +6.0   \+29.0 / +5.9
+cell area                               7,339 um2       7,241 um2
+field-buffer clock pins, worst          56.2 ps         78.7 ps
+======================================  ==============  ==============
+
+E3b saved 97 um2 and no hold buffer, and its field-buffer leaf nets
+estimated over 60 ps at SS at global route, so it was not taken into the
+flow. It stays on no branch of the repository; its stage code was the
+block in ``flow/stages/cts.tcl`` that the commit of e3 shows, with one
+``dbInst_create`` of a BUFx12f for each gate in place of the resizing.
