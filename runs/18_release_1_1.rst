@@ -254,6 +254,7 @@ field-buffer clock pins, worst          56.2 ps         78.7 ps
 
 E3b saved 97 um2 and no hold buffer, and its field-buffer leaf nets
 estimated over 60 ps at SS at global route, so it was not taken into the
-flow. It stays on no branch of the repository; its stage code was the
-block in ``flow/stages/cts.tcl`` that the commit of e3 shows, with one
-``dbInst_create`` of a BUFx12f for each gate in place of the resizing.
+flow, and its stage code is not in the repository. It differed from e3's
+block in ``flow/stages/cts.tcl`` (commit 151c4f0) by one
+``dbInst_create`` of a BUFx12f for each gate in place of the resizing,
+and by leaving the register file's gates to the tree builder.
