@@ -137,6 +137,90 @@ proc report_means {label means} {
   step "cts: $label, mean clk arrival: [join $text {; }]"
 }
 
+# Split each leaf net behind a clock gate whose flops spread over more
+# than 25 um of half-perimeter. The register file's read trees place an
+# entry's 24 flops by bit across the whole fence, so the tree builder's leaf
+# clusters there spanned up to 49 by 24 um, and at global route their clock
+# pins estimated 75.5 ps at SS (run clean-7) against sign-off's 60 ps at
+# TT. The far half of such a net's flops gets a buffer of its own, placed
+# in their middle and fed from the same net as the leaf buffer, which moves
+# to the middle of the near half. Splitting at 40 um left 67.9 ps (run
+# split-1); at 25 um, 254 nets split and 57.4 ps was left (run split-2).
+# Ungated leaves are left alone, since they switch every cycle.
+set split_span 25.0
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_repeater $driver] || [clock_input $driver] eq ""} continue
+  set sinks {}
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set flops_only 0
+      break
+    }
+    lappend sinks [list [$iterm getInst] $iterm]
+  }
+  if {$flops_only && [llength $sinks] >= 4 && [gate_above [lindex [lindex $sinks 0] 1]] ne ""} {
+    lappend leaves [list $net $driver $sinks]
+  }
+}
+proc centre_of {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    lassign [[lindex [lindex $entry 1] 0] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+}
+set splits 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[lindex $sink 0] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($dx + $dy) <= $split_span * $dbu} continue
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set ordered {}
+  foreach sink $sinks {
+    lappend ordered [list [lindex [[lindex $sink 0] getLocation] $axis] $sink]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far [lrange $ordered $half end]
+  lassign [centre_of $far] far_x far_y
+  lassign [centre_of $near] near_x near_y
+  set pins {}
+  foreach entry $far {
+    set iterm [lindex [lindex $entry 1] 1]
+    lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+  }
+  set name clkbuf_split_$splits
+  # insert_buffer appends a number to the names it is given
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+    -location [list [expr {double($far_x) / $dbu}] [expr {double($far_y) / $dbu}]] \
+    -buffer_name $name -net_name clknet_split_$splits]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  # Feed the new buffer from the leaf buffer's own input net
+  set input [clock_input $buffer]
+  $input disconnect
+  $input connect [[clock_input $driver] getNet]
+  $driver setLocation $near_x $near_y
+  incr splits
+}
+step "cts: $splits clock leaf nets wider than $split_span um of half-perimeter split in two"
+
 report_means "tree built" [sink_means]
 
 # Give each macro a clock branch of its own from the root net of the
