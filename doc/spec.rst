@@ -490,9 +490,12 @@ above them. The accumulator, merge unit and cost register file take the
 centre. The whole cost register file (its flops, clock gates and read and
 write logic) stays inside one fenced square in the centre of the band below
 the macro row, away from the macro buses at the channel mouths. The fence
-is sized for those cells at 55% density, 8.9% of the core against a limit
+is sized for those cells at 45% density, 10.8% of the core against a limit
 of 12% in release 1.1 (11.6% in release 1.0, run record "Register-file
-fence round the whole module"). With
+fence round the whole module"). At 55% (8.9% of the core) the rebuilt
+file's clock leaf nets were routed round its crowded gcells, and their
+clock pins estimated 173 ps at SS on the global route (run record "Release
+1.1: clock gates without trees, and the release run"). With
 only the flops fenced, every read-multiplexer input crossed the fence edge
 and the logic round it congested the routing. The drain, walker,
 field buffer and output stages sit in the east third below the keep-out.

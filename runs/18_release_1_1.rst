@@ -228,7 +228,7 @@ M1 to M4. The fence held 56.2% of its area in cells at global route (53.5%
 in clean-2), and the rebuilt file's one-hot read trees carry each select
 to 24 bits of a port, so its gcells are crowded and the global router
 took the clock nets round them. Commit 'Floorplan: register-file fence at
-45%' gives the fence 10.9% of the core in place of 8.9% (limit 12%).
+45%' gives the fence 10.8% of the core in place of 8.9% (limit 12%).
 Clean-7 is the release run from it.
 
 Run e3b: one leaf buffer under each gate outside the register file
@@ -258,3 +258,87 @@ flow, and its stage code is not in the repository. It differed from e3's
 block in ``flow/stages/cts.tcl`` (commit 151c4f0) by one
 ``dbInst_create`` of a BUFx12f for each gate in place of the resizing,
 and by leaving the register file's gates to the tree builder.
+
+Run clean-7: the fence at 45%
+-----------------------------
+
+Clean-7 was ``make signoff THREADS=14`` in a clean clone of commit
+3b38496, started at 15:28. The floorplan stage gave the fence 10.8% of
+the core::
+
+  floorplan: register file, 9391 cells of 1421 um2, in a 56.2 um square (10.8% of the core) at (59.4, 16.3)
+
+The clock-tree stage inserted 995 hold buffers and global routing 216
+more, with setup +41.7 ps at SS and hold +6.0 ps at FF after the repair,
+no overflow, 580.6 mm of wire and 38.7% of M2 and 39.0% of M3 in use. The
+register file's worst clock pin came down from 173.5 to 75.5 ps in the
+global-route estimate, with 30 pins still over 60 ps. Sign-off reads TT
+at 0.92 of SS on clean-2's worst pin, whose slew is mostly the wire's, so
+75.5 ps leaves no margin for 60 ps at TT. The worst leaf net,
+``clknet_1_0__leaf_u_merge.u_regfile/entries[63].gated_clk``, drives 12
+flops spread 49 by 24 um from a BUFx12f with 24.4 fF of wire, because the
+read trees place an entry's flops by bit across the whole fence. The first
+pass of detailed routing took about 28 minutes with 22,766 violations, so
+its routing and the ECO's second routing could not end in the working
+session, and clean-7 was stopped in detailed routing.
+
+Runs split-1 and split-2: gated leaf nets split in two
+------------------------------------------------------
+
+Both started from clean-7's stitched database and ran the clock-tree and
+global-route stages with 3 threads. After the tree is built, the stage
+now splits a leaf net whose flops spread over a half-perimeter above a
+limit: the far half of the flops, along the longer side, goes to a new
+buffer of the leaf buffer's size with ``insert_buffer -load_pins``, which
+is placed in their middle and fed from the leaf buffer's input net, and
+the leaf buffer moves to the middle of the near half. Split-1 split every
+leaf net of flops over 40 um (154 nets). Split-2 split only leaf nets
+behind a clock gate, over 25 um (254 nets), since ungated leaves switch
+every cycle and their clock pins were under 60 ps.
+
+============================================  ========  ========  ========
+figure at global route                        clean-7   split-1   split-2
+============================================  ========  ========  ========
+register file, worst clock pin (SS estimate)  75.5 ps   67.9 ps   57.4 ps
+register-file pins over 60 ps                 30        13        0
+field buffer, worst clock pin                 51.9 ps   42.1 ps   42.1 ps
+other flops, worst clock pin                  39.5 ps   39.4 ps   39.6 ps
+clock-tree cells                              1,301     1,455     1,555
+hold buffers, clock tree / global route       995 / 216 1,070 /   1,173 /
+                                                        227       243
+setup at SS / hold at FF                      \+41.7 /  \+32.8 /  \+37.9 /
+                                              +6.0 ps   +5.8 ps   +6.0 ps
+cell area                                     7,356     7,397     7,428
+                                              um2       um2       um2
+cells without taps                            47,890    48,089    48,294
+============================================  ========  ========  ========
+
+Commit 'Clock tree: split each gated leaf net wider than 25 um' takes
+split-2 into the flow. It is judged at global route only: no run has
+routed it or signed it off, and its 1,416 hold buffers to global route
+leave about 80 for the ECO under the goal of 1,500 (75 in clean-5).
+
+Where release 1.1 stands
+------------------------
+
+No run of this session signed off release 1.1. Clean-5 came nearest:
+every check but the clock-pin slew behind the gates and the area goal
+passed, but its clock gates drove their flops without buffers, which the
+kit's clock gate cannot do within 60 ps. The flow now gives the gates
+their trees back, the register file a larger fence, and splits the wide
+gated leaf nets, which estimates every clock pin under 60 ps at SS at
+global route. What it still needs, in order:
+
+* a whole-flow run to the sign-off. Detailed routing of the flows with
+  the builder's trees under the register file's gates took 23 to 28
+  minutes for its first pass (6 minutes in clean-5, whose register file
+  had no clock buffers), so the routing and the ECO's second routing each
+  take well over an hour; an incremental ECO routing would save one of
+  them;
+* the clock-pin slew at TT from sign-off;
+* the hold buffers of the final database against 1,500;
+* the power outside the macros with the trees back (10.89 mW in clean-5
+  without them, against 11.5).
+
+The area goal is not met by any run: 7,107 um2 in clean-5 and 7,356 to
+7,428 um2 at global route with the trees, against 6,900.
