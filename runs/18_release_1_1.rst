@@ -278,7 +278,7 @@ at 0.92 of SS on clean-2's worst pin, whose slew is mostly the wire's, so
 ``clknet_1_0__leaf_u_merge.u_regfile/entries[63].gated_clk``, drives 12
 flops spread 49 by 24 um from a BUFx12f with 24.4 fF of wire, because the
 read trees place an entry's flops by bit across the whole fence. The first
-pass of detailed routing took about 28 minutes with 22,766 violations, so
+pass of detailed routing took 19 min 43 s with 22,766 violations, so
 its routing and the ECO's second routing could not end in the working
 session, and clean-7 was stopped in detailed routing.
 
@@ -330,7 +330,7 @@ gated leaf nets, which estimates every clock pin under 60 ps at SS at
 global route. What it still needs, in order:
 
 * a whole-flow run to the sign-off. Detailed routing of the flows with
-  the builder's trees under the register file's gates took 23 to 28
+  the builder's trees under the register file's gates took 20 to 23
   minutes for its first pass (6 minutes in clean-5, whose register file
   had no clock buffers), so the routing and the ECO's second routing each
   take well over an hour; an incremental ECO routing would save one of
