@@ -34,21 +34,29 @@ trees, the wide layers are written straight into the draining buffer, and
 the clock-tree stage balances gated and ungated flops, clocks each macro
 ahead of the registers that feed it and repairs hold with margins measured
 against sign-off (run records "Area and power recovery" and "Clock tree,
-hold margins and macro clocks"). Its first whole-flow run (clean-3,
-`make signoff THREADS=12` in a clean clone of commit 9989b69) reached
-detailed routing and was stopped there, so release 1.1 has figures up to
-global route only (run record "Release 1.1, first full run"), and its
-open items stand in `signoff/pending`.
+hold margins and macro clocks"). Of its whole-flow runs, clean-5
+(`make signoff THREADS=12` in a clean clone of commit 151c4f0, 73 minutes
+to the verdict) passed every sign-off check but the clock-pin slew, 166.8
+ps at TT against 60 behind clock gates that drove their flops without
+tree buffers, and the area goal. That change was taken back, and runs
+clean-3, clean-4, clean-6 and clean-7 were stopped in detailed routing.
+The flow now gives the register file a larger fence and splits its wide
+clock leaf nets, which is judged at global route only (run records
+"Release 1.1, first full run" and "Release 1.1: clock gates without
+trees, and the release run"). Release 1.1's open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 Release 1.0 figures come from run clean-2, `make signoff` from an empty
 build folder in a clean clone of commit 2be525f beside the specification's
 locked files, and from run release-3, `signoff run --release` at the same
-commit on the same databases (run record "Release 1.0"). Release 1.1
-figures come from run clean-3 at commit 9989b69, which stopped in detailed
-routing, so its layout figures are those of global route and are not
-sign-off figures. Its bench figures come from `signoff run --only
+commit on the same databases (run record "Release 1.0"). Release 1.1 is
+not signed off. Its figures come from the run named in each cell: clean-5
+(commit 151c4f0, a sign-off run of a clock tree that was taken back),
+split-2 (the current flow, at global route) and clean-7 (the current
+floorplan). Figures at global route are not sign-off figures. Its bench
+figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and `--only lock,design,bench,faults`
 on the same RTL (runs bench-2 and faults-1 of the run record "Release 1.1,
 first full run"). A dash means not measured.
@@ -56,7 +64,7 @@ Figures on paths into and out of the tile-buffer macros, the power and the
 IR drop are estimates, because the macro has only a typical Liberty view
 (see Status).
 
-| target | limit | release 1.0 (clean-2) | release 1.1 (clean-3) |
+| target | limit | release 1.0 (clean-2) | release 1.1, not signed off |
 |---|---|---|---|
 | bench, bit-exact against the model | all runs pass | 12 of 12 runs (16 of 16 items) pass | 12 of 12 runs pass |
 | tile throughput (`bench_tile_cycles`, workload) | at most 16,339 cycles | 14,223; worst tile seen 14,721 (`flat`) | 14,223 |
@@ -67,21 +75,21 @@ IR drop are estimates, because the macro has only a typical Liberty view
 | line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | 99.1%, 99.2% |
 | rebuilt modules equal to release 1.0 | proved | - | field buffer and register file (through the merge unit) proved, `prove-mutants` |
 | macro accesses in the six workload tiles | the data flow's minimum | 64,032 | 45,600, the minimum (`macro-access`) |
-| setup slack, func | 0 ps | +15.6 ps at SS, routed | +42.0 ps at SS, global route |
-| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | -3.9 ps at FF, global route; +6.0 ps in run e1 |
-| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 1,631 to global route (837 at the clock tree); 1,114 in run e1 |
-| cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,663 synthesized, 48,155 at global route |
-| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,378 um2 at global route; 7,339 in run e1 |
-| power outside the macros, SS, workload | at most 11.5 mW | 13.6 mW of 48.6 mW, estimate | - |
-| slew, capacitance | Liberty limits | none over | - |
-| clock-pin slew at TT | at most 60 ps | 44.5 ps | - |
+| setup slack, func | 0 ps | +15.6 ps at SS, routed | +21.8 ps at SS (clean-5); +37.9 ps at global route (split-2) |
+| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | +5.2 ps at FF (clean-5); +6.0 ps at global route (split-2) |
+| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 831 (clean-5); 1,416 to global route (split-2) |
+| cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,663 synthesized; 46,493 routed (clean-5); 48,294 at global route (split-2) |
+| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,107 um2 (clean-5); 7,428 um2 at global route (split-2) |
+| power outside the macros, SS, workload | at most 11.5 mW | 13.6 mW of 48.6 mW, estimate | 10.9 mW of 45.9 mW, estimate (clean-5) |
+| slew, capacitance | Liberty limits | none over | none over (clean-5) |
+| clock-pin slew at TT | at most 60 ps | 44.5 ps | 166.8 ps (clean-5, fails); 57.4 ps at SS in the global-route estimate (split-2) |
 | port registers from the mean clock arrival | within 30 ps | 5.6 ps at SS (`check_clocks.tcl`) | - |
 | SLVT share of cells | at most 35% | 7.4% | 8.3% at placement |
 | starting utilization, square outline | 52% | 51.0%, 177.12 um core in a 181.44 um die | 50.7%, 170.64 um core in a 174.96 um die |
-| register-file region | at most 12% of the core | 11.4% (the whole module) | 8.9% |
+| register-file region | at most 12% of the core | 11.4% (the whole module) | 10.8% (clean-7) |
 | north-east keep-out clean | no cell, no wire below M6 | clean | clean at placement |
-| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.21% (VDD), 0.75% (VSS), estimate | - |
-| DRC, LVS, routing | clean | clean | - |
+| static IR drop at SS, 3 mW a macro | at most 2% per rail | 1.21% (VDD), 0.75% (VSS), estimate | 1.05%, estimate (clean-5) |
+| DRC, LVS, routing | clean | clean | clean (clean-5) |
 | scan chains | at most 1,200 flops, no mixed clocks | 9 chains, 1,082 at most, chain 8 on pclk; all shift | 9 chains, 1,082 at most, chain 8 on pclk, stitched; shift not simulated |
 | four-state check after reset | no unknown control output | pass | - |
 | hand-off SDC read alone | no warning, no unconstrained endpoint | pass in both modes at SS, TT and FF | - |
@@ -189,7 +197,15 @@ Changes for release 1.1, each with the line of the table in the run record
   ahead of the registers that feed it, and the hold margins come from the
   measured loss of slack to sign-off. 837 hold buffers at the clock tree on
   the recovered netlist (run record "Clock tree, hold margins and macro
-  clocks").
+  clocks"). Placement aims at a density of 0.55, near the utilization,
+  so that routing no longer detours the gates' tree round the packed field
+  buffer (1,631 to 1,114 hold buffers to global route, run e1). The
+  register file's fence holds its cells at 45% (10.8% of the core), and
+  each gated clock leaf net wider than 25 um is split in two, because the
+  register file's leaf nets were routed round crowded gcells and their
+  clock pins estimated 173 ps at SS (runs clean-6, clean-7 and split-2 in
+  the run record "Release 1.1: clock gates without trees, and the release
+  run").
 * The hand-off LEF's keep-out opening is read back by OpenROAD's LEF
   reader (`check-lef-keepout`), and the macro path slacks of the
   integration notes come from a script (`macro-paths`).
@@ -201,15 +217,19 @@ IR drop (which also assumes 3 mW a macro) and the hand-off Liberty's view of
 the macros are therefore estimates (specification, section "Tile
 buffers", and the integration notes).
 
-Open, and listed in `signoff/pending`: release 1.1 is not signed off,
-because its first whole-flow run (clean-3) stopped in detailed routing.
-At global route it had 1,631 hold buffers against 1,500, because routing
-detoured one branch of the clock gates' tree round the packed field buffer,
-and 7,378 um2 of cells against 6,900. Run e1, which places at a target
-density of 0.55 in place of 0.60, had 1,114 hold buffers and hold met at
-global route, and the flow now places so, but no run has taken it through
-detailed routing. Its power outside the macros has not been
-measured. Mutant survivor 5 of the register file cannot be reached by any
-bench and is not yet proved equivalent. The integration notes still give
-release 1.0's figures, and the hand-off views of release 1.1 have not
-been built.
+Open, and listed in `signoff/pending`: release 1.1 is not signed off.
+Run clean-5 failed only the clock-pin slew behind the clock gates and the
+area goal, with a clock tree that was then taken back. The current flow
+has been judged at global route only (run split-2): its clock pins
+estimate under 60 ps at SS, it has 1,416 hold buffers to global route
+against 1,500 for the final database, and its power outside the macros is
+not measured (10.9 mW in clean-5, whose gates had no tree buffers). Cell
+area is over its goal in every run (7,107 um2 in clean-5, 7,428 um2 at
+global route in split-2, against 6,900) after three attempts, because
+the 8,717 scan flops and the clock, hold and repair buffers stay. Detailed
+routing of the flows with trees under the register file's gates takes
+20 to 23 minutes for its first pass, so a whole run with the ECO's
+second routing is expected to take well over three hours. Mutant
+survivor 5 of the register file cannot be reached by any bench and is not
+yet proved equivalent. The integration notes still give release 1.0's
+figures, and the hand-off views of release 1.1 have not been built.
