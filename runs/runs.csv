@@ -44,3 +44,8 @@ e2,17_release_1_1_first_run,9989b69,3,global route,45663,,27.2,0,6.0,0,,29118,as
 clean-4,18_release_1_1,8a2cd1c,3,detailed route,45663,47696,22.0,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone; e1's figures to the last digit at global route in 17 minutes; stopped 7 minutes into detailed routing for clean-5
 e3,18_release_1_1,8a2cd1c,3,global route,45663,46398,24.1,0,6.0,0,,29118,clock tree built on the clock ports' nets alone so that each gate drives its flops (ICGx3/ICGx4 at their flops' middle); 463 clock cells in place of 1282; 668 hold buffers at the clock tree and 88 at global route; 7100 um2
 clean-5,18_release_1_1,151c4f0,3,sign-off,45663,46493,21.8,0,5.2,0,0,29118,make signoff THREADS=12 from a clean clone with e3 in the flow; SIGNOFF FAIL on clock-pin slew at TT (166.8 ps against 60 behind the clock gates) and cell_area_um2 7107.3; cell_power_mw 10.89; 831 hold buffers; stopped in the own checks
+clean-6,18_release_1_1,3591d48,3,detailed route,45663,47696,22.0,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone with the trees under the gates back; first routing pass 23 min 11 s; register-file clock pins estimated at 173.5 ps at SS on the global route; stopped in detailed routing
+e3b,18_release_1_1,3591d48,3,global route,45663,,29.0,0,5.9,0,,29118,one BUFx12f leaf under each field-buffer and wide_store gate in place of the builder's trees; 743 hold buffers at the clock tree and 387 at global route; 7241 um2; field-buffer clock pins estimated at 78.7 ps; not taken
+clean-7,18_release_1_1,3b38496,3,detailed route,45663,47890,41.7,0,6.0,0,,29118,make signoff THREADS=14 with the register-file fence at 45% (10.8% of the core); register-file clock pins estimated at 75.5 ps at SS on the global route; 995 and 216 hold buffers; first routing pass 19 min 43 s; stopped in detailed routing
+split-1,18_release_1_1,3b38496,3,global route,45663,48089,32.8,0,5.8,0,,29118,every flop leaf net over 40 um of half-perimeter split in two (154 nets); register-file clock pins estimated at 67.9 ps
+split-2,18_release_1_1,3b38496,3,global route,45663,48294,37.9,0,6.0,0,,29118,gated leaf nets over 25 um split in two (254 nets); register-file clock pins estimated at 57.4 ps at SS; 1173 and 243 hold buffers; 7428 um2; taken into the flow
