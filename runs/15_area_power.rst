@@ -188,6 +188,83 @@ whose outputs feed another unit without a register lose cells to it
 (``u_coef_input`` -13%, ``u_step_fetch`` -23%, other units -34%), and
 ``u_accumulator`` gains 12%. That check is not part of the scripts.
 
+Release 1.1 by unit (run clean-5)
+---------------------------------
+
+Release 1.1 is not signed off. The only sign-off run of its RTL that
+reached the power check is clean-5 (commit 151c4f0, run record "Release
+1.1: clock gates without trees, and the release run"), whose clock gates
+drove their flops without tree buffers. It failed sign-off on the
+clock-pin slew behind the gates, and that clock tree was taken back, so
+its clock rows are lower than the current flow's will be. The table below
+is ``make report-power POWER_RUN=`` on clean-5's sign-off folder, with
+the unit synthesis of the release 1.1 RTL (the same settings as units-1)
+and every sum checked against the run's ``report.json``::
+
+  line                                 synth       um2  routed       um2    clock     regs     comb    macro       mW
+  u_merge.u_regfile                     9968   1341.42    8347   1338.49    0.019    0.040    0.191    0.000    0.250
+  u_field_buffer                        6260   1129.44    5435   1218.54    0.036    0.334    0.073    0.000    0.444
+  lanes                                 9030   1141.45    7760   1056.44    0.000    0.893    0.773    0.000    1.666
+  u_tile_buffers                       10487   1273.58    8820   1179.61    0.000    1.584    0.323    0.000    1.907
+  u_merge                               4155    572.35    3533    599.72    0.009    0.340    0.014    0.000    0.363
+  u_registers                           3699    474.91    2657    457.51    0.000    0.779    0.006    0.000    0.785
+  u_accumulator                         2230    307.78    2012    320.61    0.000    0.451    0.178    0.000    0.630
+  u_walker                              2249    284.47    2037    293.34    0.000    0.423    0.004    0.000    0.426
+  u_coef_input                           857    126.83     681    136.56    0.000    0.422    0.027    0.000    0.449
+  u_step_fetch                           472     56.07     310     44.34    0.000    0.055    0.002    0.000    0.057
+  other                                  846     94.78     462     66.95    0.000    0.037    0.003    0.000    0.040
+  macros                                   6   8255.65       6   8426.88    0.000    0.000    0.000   35.001   35.001
+  clock buffers                                            463     85.79    3.340    0.000    0.000    0.000    3.340
+  hold buffers                                             831     60.58    0.000    0.000    0.073    0.000    0.073
+  repair buffers                                          3090    245.34    0.000    0.000    0.458    0.000    0.458
+  port and scan buffers                                     38      2.77    0.000    0.000    0.000    0.000    0.000
+  tie cells                                                 17      0.74    0.000    0.000    0.000    0.000    0.000
+  total                                50259  15058.75  134729  27321.15    3.404    5.358    2.124   35.001   45.887
+
+The lines that the changes of release 1.1 name, against release 1.0:
+
+=============================  ==================  ==================
+line                           release 1.0         release 1.1
+                               (units-1, clean-2)  (clean-5)
+=============================  ==================  ==================
+register file, synthesized     16,774 cells        9,968 cells
+register file, routed          1,766.8 um2         1,338.5 um2
+field buffer, synthesized      14,382 cells        6,260 cells
+field buffer, routed           1,852.1 um2         1,218.5 um2
+field buffer, register power   2.147 mW            0.334 mW
+field buffer, tree share       1.166 mW            0.325 mW
+clock-tree power               4.043 mW            3.340 mW
+hold buffers, final            4,650               831
+placed standard cells          65,194              46,493
+standard-cell area             8,572.0 um2         7,107.3 um2
+power outside the macros       13.57 mW            10.89 mW
+macro power (estimate)         35.06 mW            35.00 mW
+=============================  ==================  ==================
+
+Hold buffers by class, counted by ``scripts/hold_buffers.tcl`` (the
+script of ``make report-hold``) on clean-5's databases:
+
+=====================================  ==============  ==============
+hold buffers                           clock tree      final
+=====================================  ==============  ==============
+on scan inputs                         318             452
+on input ports                         346             373
+on functional data                     2               2
+on macro inputs                        0               0
+mixed                                  2               4
+total                                  668             831
+scan links behind hold buffers,        0 / 285         0 / 394
+one clock net / two
+=====================================  ==============  ==============
+
+The input-port class stays, because the specification gives every input
+a minimum delay of 0; it holds 373 buffers on 113 pins here. The macro
+power does not move, because the macro's Liberty charges its clock pin
+on every edge whatever the accesses. With the gates' tree buffers back,
+as the current flow has them, run clean-7 had 1,301 clock-tree cells and
+1,211 hold buffers at global route, against 463 and 756 in clean-5's
+flow, so its clock power and hold count will be higher than this table's.
+
 Making the table
 ----------------
 
