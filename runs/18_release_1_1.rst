@@ -188,6 +188,37 @@ The power outside the macros met its goal of 11.5 mW here, with the
 gates' buffers gone. Clean-6 puts them back, so its figure is the one
 that counts for the release.
 
+The worst functional setup path at SS in sign-off's report is the
+register-file clock-gate enable that the issue's record named for release
+1.0, now +21.8 ps (excerpt, times in ns)::
+
+  Startpoint: u_merge.read_address[4]$_DFFE_PP_
+  Endpoint: u_merge.u_regfile/entries[0].u_clock_gate.u_icg
+            (rising clock gating-check end-point clocked by clk)
+    16   10.7871    0.0254    0.0352    0.3000 ^ clkbuf_leaf_192_clk_regs/Y (BUFx8_ASAP7_75t_L)
+    19   31.1142    0.1050    0.0508    0.4333 v place4633/Y (BUFx3_ASAP7_75t_L)
+    21   39.6154    0.1696    0.0935    0.5267 v place4632/Y (BUFx2_ASAP7_75t_SL)
+    14   17.8815    0.1227    0.0846    0.6858 ^ u_merge.u_regfile/_09480_/Y (AND3x2_ASAP7_75t_L)
+    21   41.5660    0.1176    0.0638    0.9328 ^ u_merge.u_regfile/place2808/Y (BUFx5_ASAP7_75t_L)
+                      0.1289    0.0040    1.0617 ^ u_merge.u_regfile/entries[0].u_clock_gate.u_icg/ENA (ICGx4_ASAP7_75t_R)
+     4    5.8320    0.0180    0.0383    1.1998 ^ clkbuf_leaf_9_clk/Y (BUFx8_ASAP7_75t_L)
+                               -0.0868    1.0835   library setup time
+                                          0.0218   slack (MET)
+
+The gate's clock arrives at 200 ps, four buffers down the gates' tree
+with the delay buffer ahead of it, and the launching flop at 300 ps,
+seven down the register tree, so the enable decode keeps 100 ps less
+than a cycle. The worst hold path at FF is a scan link between two
+field-buffer words, +5.2 ps::
+
+  Startpoint: u_field_buffer.banks[0].words[30].value[9]$_DFF_P_
+  Endpoint: u_field_buffer.banks[0].words[53].value[9]$_DFF_P_
+    16   31.9144    0.0720    0.0379    0.1485 ^ u_field_buffer.banks[0].words[30].u_clock_gate.u_icg/GCLK (ICGx3_ASAP7_75t_R)
+                      0.0178    0.0002    0.1894 v u_field_buffer.banks[0].words[53].value[9]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+    16   32.5351    0.0739    0.0421    0.1699 ^ u_field_buffer.banks[0].words[53].u_clock_gate.u_icg/GCLK (ICGx3_ASAP7_75t_R)
+                                0.0106    0.1842   library hold time
+                                          0.0052   slack (MET)
+
 Run clean-6: the trees back, and the register file's clock slew
 ---------------------------------------------------------------
 
