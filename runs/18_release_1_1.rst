@@ -188,9 +188,10 @@ The power outside the macros met its goal of 11.5 mW here, with the
 gates' buffers gone. Clean-6 puts them back, so its figure is the one
 that counts for the release.
 
-The worst functional setup path at SS in sign-off's report is the
-register-file clock-gate enable that the issue's record named for release
-1.0, now +21.8 ps (excerpt, times in ns)::
+The worst functional setup path at SS in sign-off's report is a
+register-file clock-gate enable from the merge unit's read address, the
+same kind of path as release 1.0's worst (+15.6 ps in clean-2), now
++21.8 ps (excerpt, times in ns)::
 
   Startpoint: u_merge.read_address[4]$_DFFE_PP_
   Endpoint: u_merge.u_regfile/entries[0].u_clock_gate.u_icg
