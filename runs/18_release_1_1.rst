@@ -374,3 +374,23 @@ global route. What it still needs, in order:
 
 The area goal is not met by any run: 7,107 um2 in clean-5 and 7,356 to
 7,428 um2 at global route with the trees, against 6,900.
+
+Run eco-inc-1: an ECO that keeps the untouched wires
+----------------------------------------------------
+
+The ECO stage removes every signal wire and routes the whole block
+again, which doubles the detailed routing of a whole run. Eco-inc-1 tried
+a stage that removes only the wires of the nets whose pins changed or
+that join a new, resized or moved cell, on clean-5's routed database with
+4 threads. The repair changed 98 cells and the stage removed the wires of
+200 nets. The detailed routing in a fresh session then read the kept
+wires with the rest, and its first pass stood at 911,074 violations when
+30% done, after 3 min 37 s::
+
+  Completing 30% with 911074 violations.
+      elapsed time = 00:03:37, memory = 22575.67 (MB).
+
+It was stopped there. The cause was not found: the kept wires may lack
+the minimum-area patches that the router adds at its end, or may be read
+as another net's shapes. The stage code is not in the repository, and
+the ECO still routes the whole block again.
