@@ -100,6 +100,24 @@ proc report_stage {stage} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   puts $file [format "scan_en=0 tns %.1f ps" [sta::total_negative_slack -max]]
+  # Worst rising slew at a register's clock pin, over both corners. Sign-off
+  # bounds it at 60 ps at TT. Gates driving their flops directly (run clean-5)
+  # and the register file's leaf nets in a crowded fence (run clean-6) were
+  # over it, and the stages did not show it.
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $file [format "clock-pin slew %.1f ps at %s, %d pins over 60 ps" $worst_slew $worst_pin $over]
   close $file
   report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} > $reports/${stage}_setup_paths.rpt
   report_checks -path_delay min -corner fast -group_path_count 3 -fields {fanout cap slew} > $reports/${stage}_hold_paths.rpt
