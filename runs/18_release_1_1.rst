@@ -350,6 +350,12 @@ split-2 into the flow. It is judged at global route only: no run has
 routed it or signed it off, and its 1,416 hold buffers to global route
 leave about 80 for the ECO under the goal of 1,500 (75 in clean-5).
 
+Each stage's report (``report_stage`` in ``flow/stages/timing.tcl``)
+now gives the worst clock-pin slew over both corners and the pins over
+60 ps beside the slacks. On clean-7's global-route database it reads
+``clock-pin slew 75.5 ps at u_merge.u_regfile/cost[1268]$_SDFF_PN0_/CLK,
+30 pins over 60 ps``, the figures of the separate estimate above.
+
 Where release 1.1 stands
 ------------------------
 
