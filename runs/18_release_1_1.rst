@@ -345,6 +345,13 @@ cell area                                     7,356     7,397     7,428
 cells without taps                            47,890    48,089    48,294
 ============================================  ========  ========  ========
 
+The layout at global route of run clean-8, which repeated split-2's
+figures from a clean clone, shows the larger register-file fence in the
+centre of the band below the macros:
+
+.. image:: images/split2_groute.png
+   :width: 480
+
 Commit 'Clock tree: split each gated leaf net wider than 25 um' takes
 split-2 into the flow. It is judged at global route only: no run has
 routed it or signed it off, and its 1,416 hold buffers to global route
