@@ -407,3 +407,17 @@ It was stopped there. The cause was not found: the kept wires may lack
 the minimum-area patches that the router adds at its end, or may be read
 as another net's shapes. The stage code is not in the repository, and
 the ECO still routes the whole block again.
+
+Run clean-8: the current flow from a clean clone
+------------------------------------------------
+
+Clean-8 was ``make signoff THREADS=12`` in a clean clone of commit
+15e563c (split leaf nets in the flow), started at 16:34 beside a CI dry
+run. It repeated split-2's figures to global route (1,173 and 243 hold
+buffers, setup +37.9 ps at SS, hold +6.0 ps at FF) by 16:50. The first
+pass of detailed routing took 23 min 1 s with 26,101 violations::
+
+  [INFO DRT-0199]   Number of violations = 26101.
+
+It was stopped in the second pass at the end of the working session, so
+the current flow has no routed database and no sign-off run yet.

@@ -50,3 +50,4 @@ clean-7,18_release_1_1,3b38496,3,detailed route,45663,47890,41.7,0,6.0,0,,29118,
 split-1,18_release_1_1,3b38496,3,global route,45663,48089,32.8,0,5.8,0,,29118,every flop leaf net over 40 um of half-perimeter split in two (154 nets); register-file clock pins estimated at 67.9 ps
 split-2,18_release_1_1,3b38496,3,global route,45663,48294,37.9,0,6.0,0,,29118,gated leaf nets over 25 um split in two (254 nets); register-file clock pins estimated at 57.4 ps at SS; 1173 and 243 hold buffers; 7428 um2; taken into the flow
 eco-inc-1,18_release_1_1,2ce87e7,3,detailed route,45663,,,,,,,29118,ECO keeping the wires of untouched nets on clean-5 routed database; 98 cells changed and 200 nets unrouted; first routing pass at 911074 violations when 30% done; stopped; not taken
+clean-8,18_release_1_1,15e563c,3,detailed route,45663,48294,37.9,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone of the current flow; split-2 figures at global route; first routing pass 23 min 1 s with 26101 violations; stopped in the second pass at the end of the session
