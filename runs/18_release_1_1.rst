@@ -113,7 +113,7 @@ Commit 'Clock tree: the tree is built on the clock ports' nets alone'
 takes e3 into the flow.
 
 Run clean-5: the release candidate with e3, and the clock-pin slew
------------------------------------------------------------------
+------------------------------------------------------------------
 
 Clean-5 was ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in a
 clean clone of commit 151c4f0 (e3 in the flow) beside the locked files,
@@ -328,22 +328,21 @@ leaf net of flops over 40 um (154 nets). Split-2 split only leaf nets
 behind a clock gate, over 25 um (254 nets), since ungated leaves switch
 every cycle and their clock pins were under 60 ps.
 
-============================================  ========  ========  ========
-figure at global route                        clean-7   split-1   split-2
-============================================  ========  ========  ========
-register file, worst clock pin (SS estimate)  75.5 ps   67.9 ps   57.4 ps
-register-file pins over 60 ps                 30        13        0
-field buffer, worst clock pin                 51.9 ps   42.1 ps   42.1 ps
-other flops, worst clock pin                  39.5 ps   39.4 ps   39.6 ps
-clock-tree cells                              1,301     1,455     1,555
-hold buffers, clock tree / global route       995 / 216 1,070 /   1,173 /
-                                                        227       243
-setup at SS / hold at FF                      \+41.7 /  \+32.8 /  \+37.9 /
-                                              +6.0 ps   +5.8 ps   +6.0 ps
-cell area                                     7,356     7,397     7,428
-                                              um2       um2       um2
-cells without taps                            47,890    48,089    48,294
-============================================  ========  ========  ========
+=============================================  =========  =========  =========
+figure at global route                         clean-7    split-1    split-2
+=============================================  =========  =========  =========
+register file, worst clock pin (SS estimate)   75.5 ps    67.9 ps    57.4 ps
+register-file pins over 60 ps                  30         13         0
+field buffer, worst clock pin                  51.9 ps    42.1 ps    42.1 ps
+other flops, worst clock pin                   39.5 ps    39.4 ps    39.6 ps
+clock-tree cells                               1,301      1,455      1,555
+hold buffers, clock tree                       995        1,070      1,173
+hold buffers, global route                     216        227        243
+setup at SS                                    \+41.7 ps  \+32.8 ps  \+37.9 ps
+hold at FF                                     \+6.0 ps   \+5.8 ps   \+6.0 ps
+cell area                                      7,356 um2  7,397 um2  7,428 um2
+cells without taps                             47,890     48,089     48,294
+=============================================  =========  =========  =========
 
 The layout at global route of run clean-8, which repeated split-2's
 figures from a clean clone, shows the larger register-file fence in the
