@@ -68,7 +68,6 @@ module jxl_bsd
 
   // Control signals
   logic        layer_start;
-  logic        layer_hold;
   logic        layer_touched;
   logic [3:0]  layer_type;
   logic        layer_end;
@@ -161,7 +160,6 @@ module jxl_bsd
     .coef_tuser       (coef_tuser),
     .coef_tlast       (coef_tlast),
     .layer_start      (layer_start),
-    .layer_hold       (layer_hold),
     .layer_type       (layer_type),
     .layer_end        (layer_end),
     .layer_touched    (layer_touched),
@@ -336,7 +334,6 @@ module jxl_bsd
     .clk            (clk),
     .clk_reset      (clk_reset),
     .layer_start    (layer_start),
-    .layer_hold     (layer_hold),
     .layer_type     (layer_type),
     .layer_end      (layer_end),
     .layer_touched  (layer_touched),

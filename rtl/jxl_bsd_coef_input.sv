@@ -14,7 +14,6 @@ module jxl_bsd_coef_input
   input  logic                coef_tlast,
 
   input  logic                layer_start,
-  input  logic                layer_hold,
   input  logic [3:0]          layer_type,
   output logic                layer_end,
   output logic                layer_touched,
@@ -109,7 +108,7 @@ module jxl_bsd_coef_input
 
   assign last_may_move = coef_tready
                        & (beat_in ? (first_index == BEFORE_LAST_FIRST) : last_beat);
-  assign ready_next = (layer_open | layer_start) & ~layer_end & ~last_may_move & ~layer_hold;
+  assign ready_next = (layer_open | layer_start) & ~layer_end & ~last_may_move;
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin

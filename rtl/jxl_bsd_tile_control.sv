@@ -6,7 +6,6 @@ module jxl_bsd_tile_control
   input  logic       clk_reset,
 
   output logic       layer_start,
-  output logic       layer_hold,
   output logic [3:0] layer_type,
   input  logic       layer_end,
   input  logic       layer_touched,
@@ -32,7 +31,6 @@ module jxl_bsd_tile_control
 
   typedef enum logic [3:0] {
     STATE_BETWEEN,
-    STATE_APPLY,
     STATE_BEGIN,
     STATE_SETTLE,
     STATE_PREFETCH,
@@ -40,10 +38,7 @@ module jxl_bsd_tile_control
     STATE_OPEN,
     STATE_STREAM,
     STATE_GAP,
-    STATE_ROTATE,
-    STATE_HOLD,
-    STATE_CHECK,
-    STATE_LATE_APPLY
+    STATE_ROTATE
   } state_t;
 
   state_t state;
@@ -84,13 +79,9 @@ module jxl_bsd_tile_control
     end else begin
       case (state)
         STATE_BETWEEN: begin
-          if (commit_pending)
-            state <= STATE_APPLY;
-          else if (next_bank_full)
+          if (next_bank_full)
             state <= STATE_BEGIN;
         end
-        STATE_APPLY:
-          state <= STATE_BETWEEN;
         STATE_BEGIN:
           state <= STATE_SETTLE;
         STATE_SETTLE:
@@ -106,22 +97,7 @@ module jxl_bsd_tile_control
         STATE_STREAM: begin
           if (layer_end)
             state <= STATE_GAP;
-          else if (commit_pending && layer_type == 4'd0 && !layer_touched)
-            state <= STATE_HOLD;
         end
-
-        // Close the first layer again for a commit that came before any beat of the tile, then
-        // apply it unless a beat slipped through in the cycle that ready fell
-        STATE_HOLD:
-          state <= STATE_CHECK;
-        STATE_CHECK: begin
-          if (layer_touched)
-            state <= STATE_STREAM;
-          else
-            state <= STATE_LATE_APPLY;
-        end
-        STATE_LATE_APPLY:
-          state <= STATE_STREAM;
         STATE_GAP: begin
           if (gap_clear) begin
             if (layer_type == 4'(LAST_TYPE)) begin
@@ -142,8 +118,20 @@ module jxl_bsd_tile_control
     end
   end
 
-  assign commit_apply = (state == STATE_APPLY) | (state == STATE_LATE_APPLY);
-  assign layer_hold = (state == STATE_HOLD) | (state == STATE_CHECK) | (state == STATE_LATE_APPLY);
+  // Apply a pending commit from the point between tiles until the tile's first beat is registered.
+  // The lanes read the tables only from the registered beat on, so a beat that moves on the
+  // edge that applies the commit is priced with the new tables.
+  logic tile_untouched;
+
+  assign tile_untouched = (layer_type == 4'd0)
+                        & ((state == STATE_BETWEEN)
+                         | (state == STATE_BEGIN)
+                         | (state == STATE_SETTLE)
+                         | (state == STATE_PREFETCH)
+                         | (state == STATE_LOAD)
+                         | (state == STATE_OPEN)
+                         | ((state == STATE_STREAM) & ~layer_touched));
+  assign commit_apply = commit_pending & tile_untouched;
   assign tile_begin = (state == STATE_BEGIN);
   assign prefetch = (state == STATE_PREFETCH);
   assign layer_start = (state == STATE_OPEN);
@@ -152,7 +140,7 @@ module jxl_bsd_tile_control
   // Check the layer bookkeeping
   always_ff @(posedge clk) begin
     if (!clk_reset) begin
-      assert (!layer_end || state == STATE_STREAM || state == STATE_HOLD)
+      assert (!layer_end || state == STATE_STREAM)
         else $error("layer ended outside a stream");
       assert (!region_done || regions_merged < layer_regions(layer_type))
         else $error("more regions merged than the layer holds");
