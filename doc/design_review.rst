@@ -449,13 +449,17 @@ The proof of mutant 18 takes about 25 s and stays.
 The register file's ports were then cut to what the merge unit reads and
 writes. On that RTL (commit 9989b69) the draw caught 29 of 30 and 20 of
 20. Survivor 5 holds the select of entry 22 on read port 1 at 0. Port 1
-reads ``anchor | span`` only, with ``span`` 1, 4 or 16 and the anchor
-aligned to its square, so no tiling reaches entry 22 on that port and no
-bench run can kill the mutant, however its stimulus is changed. It is not
-proved equivalent yet: a proof needs the alignment of the anchors as an
-invariant of the merge unit, and the merge-level proof of
-``scripts/prove_mutants.sh`` runs with free inputs, on which the mutant
-does differ. It stands in ``signoff/pending``. The script now also
+does address entry 22: ``level_span`` gives 16 for type 0, so every base
+event of layer 0 loads port 1's address with ``anchor | 16``, which is 22
+for anchors 6 and 22. The merge unit takes port 1's data only in state
+``READ``, and a base event goes from ``IDLE`` straight to ``WRITE``. The
+events that pass through ``READ``, squares and second tall halves, never
+address entry 22 on port 1 with an aligned anchor. No bench run can
+therefore kill the mutant, however its stimulus is changed. It is not
+proved equivalent yet: a proof must rest on the base events skipping
+``READ``, with the anchors' alignment for the other events, and the
+merge-level proof of ``scripts/prove_mutants.sh`` runs with free inputs,
+on which the mutant does differ. It stands in ``signoff/pending``. The script now also
 proves each rebuilt module equal to its release 1.0 form at every output
 and instant from reset (sections "Rebuilt field buffer against release
 1.0" and "Rebuilt register file against release 1.0"), and its ``--bad``

@@ -70,11 +70,16 @@ low:
 * from the cycle after the last beat of a layer has moved until the layer
   gap ends,
 * before the first beat of a tile, until the field bank for the tile is
-  full and any pending commit has been applied,
+  full,
 * in the cycle after a beat moved whenever that beat could have been the
   last of its layer, because the block registers ``coef_tvalid`` before it
   counts the beat. The last beat of a layer therefore sees ``coef_tready``
   high in every other cycle at most.
+
+Between the first and the last beat of a layer, ``coef_tready`` is low
+only as the last item says. A table commit never holds ``coef_tready``
+low. One that is pending before a tile's first beat is applied on that
+beat's edge at the latest (specification, section "Tables and commit").
 
 No beat of a layer is accepted before the previous layer's gap has ended.
 ``coef_tuser`` and ``coef_tlast`` are checked but never steer the data path.
@@ -85,7 +90,8 @@ Field stream
 ``qf_tready`` follows the same reset rule, and is low while neither field
 bank is free. The 64 steps of a tile fill one bank in position order. The
 same rule as above applies to the 64th step: ``qf_tready`` is high in every
-other cycle at most while it is due.
+other cycle at most while it is due. Between the first and the 64th step
+of a field, ``qf_tready`` is low only as this rule says.
 
 Output streams
 --------------
@@ -103,32 +109,35 @@ Accesses are 32 bits wide. ``pstrb`` selects the bytes written. Reads
 ignore ``pstrb``. Every register bit not listed reads 0 and ignores writes.
 An access to an address not listed completes with ``PSLVERR`` and changes
 nothing. An access to a clk-domain register while the clk domain is in
-reset completes with ``PSLVERR`` and changes nothing. ``PREADY`` is low for
-at least three pclk cycles of every clk-domain access, because of the
-handshake. ``ID`` is served in the pclk domain in two cycles.
+reset completes with ``PSLVERR`` and changes nothing. A write to ``ID`` or
+``TILES`` completes without ``PSLVERR`` and changes nothing. ``PREADY`` is
+low in at least the first three cycles of the access phase of every
+clk-domain access, because of the handshake. ``ID`` is served in the pclk
+domain in two cycles.
 
-=======  ===========  ======  =====  =========  ================================
-offset   name         access  width  reset      meaning
-=======  ===========  ======  =====  =========  ================================
-0x000    ID           RO      32     0x4A584244 block identifier, pclk domain
-0x004    CTRL         RW      1      0          bit 0 COMMIT: write 1 to request
-                                                a commit, reads 1 until applied
-0x008    STATUS       W1C     3      0          bit 0 TUSER_ERR, bit 1
-                                                TLAST_ERR, bit 2 QF_TLAST_ERR
-0x00C    TILES        RO      32     0          tiles whose ``dec_tlast`` has
-                                                moved, wrapping
-0x100    RATE[n]      RW      8      16n        rate of bit length ``n``, at
-                                                ``0x100 + 4n``, n = 0 .. 11
-0x140    WEIGHT[t]    RW      8      16         distortion weight of type
-                                                ``t``, at ``0x140 + 4t``
-0x180    BIAS[t]      RW      8      4t         bias of type ``t``, at
-                                                ``0x180 + 4t``
-=======  ===========  ======  =====  =========  ================================
+=======  ===========  ======  =====  ==========  ================================
+offset   name         access  width  reset       meaning
+=======  ===========  ======  =====  ==========  ================================
+0x000    ID           RO      32     0x4A584244  block identifier, pclk domain
+0x004    CTRL         RW      1      0           bit 0 COMMIT: write 1 to request
+                                                 a commit, reads 1 until applied
+0x008    STATUS       W1C     3      0           bit 0 TUSER_ERR, bit 1
+                                                 TLAST_ERR, bit 2 QF_TLAST_ERR
+0x00C    TILES        RO      32     0           tiles whose ``dec_tlast`` has
+                                                 moved, wrapping
+0x100    RATE[n]      RW      8      16n         rate of bit length ``n``, at
+                                                 ``0x100 + 4n``, n = 0 .. 11
+0x140    WEIGHT[t]    RW      8      16          distortion weight of type
+                                                 ``t``, at ``0x140 + 4t``
+0x180    BIAS[t]      RW      8      4t          bias of type ``t``, at
+                                                 ``0x180 + 4t``
+=======  ===========  ======  =====  ==========  ================================
 
-PRDATA is 0 in every pclk cycle except the one in which PREADY is 1 on a
-read that completes without PSLVERR. The table registers read their shadow
-values. Writing 0 to ``CTRL.COMMIT``
-has no effect.
+A ``STATUS`` bit is set, and ``TILES`` counts, at the second clk edge after
+the beat that causes it. PRDATA is 0 in every pclk cycle except the one in
+which PREADY is 1 on a read that completes without PSLVERR. The table
+registers read their shadow values. Writing 0 to ``CTRL.COMMIT`` has no
+effect.
 
 Outcomes where requests meet
 ----------------------------
@@ -140,8 +149,10 @@ commit applied in the cycle a table       the copy takes the shadow value from
 write reaches the clk domain              before the write, and the write
                                           lands in the shadow table
 ``CTRL.COMMIT`` written 1 in the cycle    the request stays pending, and a
-the pending commit is applied             second copy follows at the next
-                                          point between tiles
+the pending commit is applied             second copy follows in the next
+                                          cycle if the tile's first beat has
+                                          not moved, or else before the next
+                                          tile's first beat
 error bit set by the stream in the        the bit stays 1 (set wins)
 cycle ``STATUS`` is written 1
 ``TILES`` incremented in the cycle it     the new count is returned
@@ -158,6 +169,7 @@ Integration
 -----------
 
 The transform engine abuts the west edge and must restart its coefficient
-and field streams at a tile start whenever ``rst_n`` is asserted. Both
-streams of one tile may arrive in any order relative to each other. Hold
+and field streams at a tile start whenever ``rst_n`` is asserted. Send a
+tile's field without waiting for its coefficients to be accepted, because
+``coef_tready`` stays low until all 64 steps of the tile are in. Hold
 ``scan_en`` at 0 in functional mode.

@@ -23,22 +23,25 @@ is bit 1 of x, and so on. Position 0 is the top-left block.
 
 A varblock is an aligned rectangle of positions. Its anchor is its
 top-left position, which is also its lowest position in Z order. Every
-transform type has a code, a level and a shape.
+transform type has a code, a level and a shape. A type's name here gives
+its width before its height in pixels. JPEG XL names its transforms height
+by width, so the last column gives the JPEG XL transform that each code
+stands for.
 
-====  =======  =====  ======  ==============================
-code  type     level  shape   positions (anchor ``a``)
-====  =======  =====  ======  ==============================
-0     8x8      --     square  ``a``
-1     16x8     8      wide    ``a, a+1``
-2     8x16     8      tall    ``a, a+2``
-3     16x16    8      square  ``a .. a+3``
-4     32x16    16     wide    ``a .. a+7``
-5     16x32    16     tall    ``a .. a+3, a+8 .. a+11``
-6     32x32    16     square  ``a .. a+15``
-7     64x32    32     wide    ``a .. a+31``
-8     32x64    32     tall    ``a .. a+15, a+32 .. a+47``
-9     64x64    32     square  ``a .. a+63``
-====  =======  =====  ======  ==============================
+====  =======  =====  ======  ==============================  =========
+code  type     level  shape   positions (anchor ``a``)        JPEG XL
+====  =======  =====  ======  ==============================  =========
+0     8x8      --     square  ``a``                           DCT
+1     16x8     8      wide    ``a, a+1``                      DCT8X16
+2     8x16     8      tall    ``a, a+2``                      DCT16X8
+3     16x16    8      square  ``a .. a+3``                    DCT16X16
+4     32x16    16     wide    ``a .. a+7``                    DCT16X32
+5     16x32    16     tall    ``a .. a+3, a+8 .. a+11``       DCT32X16
+6     32x32    16     square  ``a .. a+15``                   DCT32X32
+7     64x32    32     wide    ``a .. a+31``                   DCT32X64
+8     32x64    32     tall    ``a .. a+15, a+32 .. a+47``     DCT64X32
+9     64x64    32     square  ``a .. a+63``                   DCT64X64
+====  =======  =====  ======  ==============================  =========
 
 For level ``N`` let ``s`` be the number of positions in an NxN square
 (1, 4 and 16 for N = 8, 16 and 32). A square of size 2N at anchor ``a``
@@ -308,10 +311,15 @@ Layer and tile gaps
 
 ``coef_tready`` is low from the beat after the last beat of a layer until
 that layer's last merge is done and every copy it started has finished.
-Without copies this layer gap lasts about ten cycles. The copy of a
-layer's last region always falls in its gap, so a gap also holds up to
-that region's copy cycles: 4 after layer 0, 8, 16 and 16 at level 8, 32,
-64 and 64 at level 16, and 128, 256 and 256 at level 32. The wide layers
+The copy of a layer's last region always falls in its gap, so a gap also
+holds up to that region's copy cycles: 4 after layer 0, 8, 16 and 16 at
+level 8, 32, 64 and 64 at level 16, and 128, 256 and 256 at level 32. With
+both input streams and both outputs ready, and apart from the waits for
+the drain and the walker named below, the next layer's first beat moves
+after the last beat of a layer by those copy cycles plus 19 cycles after
+layers 0, 1, 4 and 7, 21 after layers 3 and 6, 26 after layers 2, 5 and 8,
+and 31 after layer 9. A tall or square layer whose last region takes no
+copy ends its gap one cycle earlier. The wide layers
 (1, 4 and 7) always take their copy job, with or without data, so their
 gaps always hold 8, 32 and 128 copy cycles. Section "Throughput" bounds
 the tile. Each level sends its wide layer before its tall layer, so the
@@ -327,9 +335,10 @@ of the level copies out of it. Two gaps wait for more:
   best-so-far buffer, the type map is copied for the walker, and the field
   bank of the finished tile passes to the walker.
 
-The block is then between tiles. In that state it applies a pending table
-commit (one cycle, with ``coef_tready`` low), and it raises ``coef_tready``
-only when the field bank for the next tile holds all 64 steps. The block is
+The block is then between tiles. It raises ``coef_tready`` only when the
+field bank for the next tile holds all 64 steps. A pending table commit
+is applied before the tile's first beat, without a cycle of its own and
+without holding ``coef_tready`` low (section "Tables and commit"). The block is
 also between tiles after reset.
 
 Quantization field
@@ -377,10 +386,14 @@ Tables and commit
 -----------------
 
 APB writes fill shadow tables. Writing 1 to ``CTRL.COMMIT`` requests a
-commit, which copies every shadow entry into the active tables the next
-time the block is between tiles, as above. ``CTRL.COMMIT`` reads 1 from the
-request until the copy is done. A tile is priced entirely with the tables
-that were active when its first beat was accepted.
+commit, which copies every shadow entry into the active tables. The copy
+takes effect at the end of the first clk cycle in which the request is
+pending and the next tile's first beat has not yet moved: while the block
+is between tiles, while it opens the tile, and in layer 0 up to the edge
+on which the first beat moves, which is then priced with the new tables.
+A request that becomes pending after that edge waits for the next tile.
+``CTRL.COMMIT`` reads 1 from the request until the copy is done. A tile is priced entirely with
+the tables that were active when its first beat was accepted.
 
 Errors
 ------
@@ -415,13 +428,19 @@ count as finished, so the first gap after layer 0 does not wait for them,
 and nothing is sent on ``wc_`` or ``dec_`` before the first tile gap. While it lasts, every stream is not ready or not valid,
 and APB accesses to clk-domain registers complete with ``PSLVERR``. An
 access that was in flight when it began completes either with the data it
-read or with ``PSLVERR``. The transform engine must restart both of its
+read or with ``PSLVERR``. The APB bridge sees the clk reset state up to
+three pclk cycles late, so an access that it takes in the first three pclk
+cycles after ``rst_n`` rises can still complete with ``PSLVERR``. The transform engine must restart both of its
 streams with ``rst_n``.
 
 A pclk reset alone returns the APB bridge to idle and holds ``PREADY`` low
-while it lasts. The clk domain is not reset. A write that was in flight
-may or may not take effect. The first access after the reset is served
-normally.
+from the third pclk edge after ``presetn`` falls to the third edge after it
+rises, so an access in flight can still complete at the first two edges
+after the fall. The clk domain is not reset. A write that was in flight
+may or may not take effect. The bridge takes an access set up in the first
+two pclk cycles after ``presetn`` rises at the third edge, decides it on
+the clk reset state as it then sees it, and completes it with up to four
+extra wait states.
 
 Resets of both domains together act as each alone.
 
@@ -580,7 +599,8 @@ wide region (128), both rectangles of the partition taken (256) and the
 64x64 square (256), at level 16 32, 64 and 64, at level 8 8, 16 and 16,
 and 4 for the last 8x8 position. Each gap also holds the lane and
 accumulator latency and the last decision (nine cycles for a rectangle
-decision), about 15 cycles, which gives about 14,650 cycles. Incoming
+decision), 19 to 31 cycles (section "Layer and tile gaps"), 227 in all,
+which gives 13,660 + 844 + 227, about 14,730 cycles. Incoming
 writes take precedence over copies, so a copy inside the stream can spill
 into a gap. The bench's ``flat`` run, in which every larger transform wins,
 measures 14,721 cycles for its second tile, the worst tile at ``LANES`` = 3
