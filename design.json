@@ -67,6 +67,7 @@
       "+test=partition",
       "+test=tables",
       "+test=idle_commit",
+      "+test=commit_start",
       "+test=saturation",
       "+test=fractions",
       "+test=errors",

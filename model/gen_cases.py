@@ -13,7 +13,7 @@ CASE_LANES = 3
 NONE = 0xFFFFFFFF
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 CASE_NAMES = ("workload", "flat", "partition", "tables", "idle_commit", "saturation", "errors", "defaults",
-              "fractions", "bypass", "lane_end")
+              "fractions", "bypass", "lane_end", "commit_start")
 
 # Table sets
 TABLES_A = {
@@ -961,6 +961,21 @@ def fraction_tiles(rng):
     return tiles
 
 
+def commit_start_tiles(rng, count=2):
+    # Keep the 64x64 losing under both sets, so that every tile gap lasts alike
+    tiles = []
+    while len(tiles) < count:
+        tile = soft_tiles(rng, 1)[0]
+        results = [model.run_layers(tile["layers"], tile["steps"], tables, CASE_LANES)
+                   for tables in (TABLES_A, TABLES_B)]
+        if any(vtype == 9 for result in results for vtype, _ in result["varblocks"]):
+            continue
+        if set(results[0]["varblocks"]) == set(results[1]["varblocks"]):
+            continue
+        tiles.append(tile)
+    return tiles
+
+
 def random_tiles(rng, count):
     return [target_tile(rng, random_tiling(rng), distinct_steps(rng, 0x0800, 0x1800)) for _ in range(count)]
 
@@ -1028,6 +1043,8 @@ def case_specs():
     specs["fractions"] = {"seed": 109, "tiles": fraction_tiles, "set0": TABLES_F, "set1": TABLES_A}
     specs["bypass"] = {"seed": 110, "tiles": bypass_tiles, "set0": TABLES_M, "set1": TABLES_A}
     specs["lane_end"] = {"seed": 111, "tiles": lane_end_tiles, "set0": TABLES_L, "set1": TABLES_A}
+    specs["commit_start"] = {"seed": 112, "tiles": commit_start_tiles, "set0": TABLES_A, "set1": TABLES_B,
+                             "both_sets": True}
     return specs
 
 
@@ -1055,7 +1072,7 @@ def format_summary(counts, wide, tall, varblocks):
     return "%2d varblocks, types %s, wide winners in %d squares, tall in %d" % (varblocks, types, wide, tall)
 
 
-def check_case(name, spec, tiles, results):
+def check_case(name, spec, tiles, results, alternatives=None):
     notes = []
 
     # Check target tilings where the tables they were made for price them
@@ -1147,6 +1164,18 @@ def check_case(name, spec, tiles, results):
             notes.append("tile %d: %d distortion terms, %d below one unit, %d more with a fraction of "
                          "one half or more" % (index, terms, below, fractional))
 
+    # Show that set 1 decides otherwise and that no 64x64 wins under either set
+    if alternatives:
+        for index, (result, alternative) in enumerate(zip(results, alternatives)):
+            changed = len(set(result["varblocks"]) ^ set(alternative["varblocks"]))
+            words = sum(1 for first, second in zip(result["wc"], alternative["wc"]) if first != second)
+            if not changed or not words:
+                raise AssertionError("%s tile %d decides the same under set 1" % (name, index))
+            if any(vtype == 9 for entry in (result, alternative) for vtype, _ in entry["varblocks"]):
+                raise AssertionError("%s tile %d takes the 64x64" % (name, index))
+            notes.append("tile %d: %d varblocks and %d wc words differ between set 0 and set 1"
+                         % (index, changed, words))
+
     # Count the squares that meet each edge of the merge loop, by level
     if name == "bypass":
         hits = {situation: {1: 0, 4: 0, 16: 0} for situation in EDGE_SITUATIONS}
@@ -1206,6 +1235,7 @@ def build_case(name, spec, log=print):
 
     # Price every tile with the tables it sees
     results = []
+    alternatives = []
     beats = []
     field = []
     for index, tile in enumerate(tiles):
@@ -1215,11 +1245,13 @@ def build_case(name, spec, log=print):
         tile_beats = model.coef_beats(tile["layers"], CASE_LANES)
         result = model.run_tile(tile_beats, tile["steps"], tables, CASE_LANES)
         results.append(result)
+        if spec.get("both_sets"):
+            alternatives.append(model.run_tile(tile_beats, tile["steps"], spec["set1"], CASE_LANES))
         beats.extend(tile_beats)
         field.extend(model.field_entries(tile["steps"]))
         counts, wide, tall = decision_summary(result)
         log("  %s tile %d: %s" % (name, index, format_summary(counts, wide, tall, len(result["varblocks"]))))
-    notes = check_case(name, spec, tiles, results)
+    notes = check_case(name, spec, tiles, results, alternatives)
     for note in notes:
         log("  %s %s" % (name, note))
 
@@ -1249,6 +1281,13 @@ def build_case(name, spec, log=print):
         "exp_wc.hex": hex_file([(last << 128) | word for word, last in words], 33),
         "exp_dec.hex": hex_file([(last << 32) | word for word, last in decisions], 9),
     }
+
+    # Add the outputs of every tile priced with set 1
+    if alternatives:
+        files["alt_wc.hex"] = hex_file([(last << 128) | word for result in alternatives
+                                        for word, last in result["wc"]], 33)
+        files["alt_dec.hex"] = hex_file([(last << 32) | word for result in alternatives
+                                         for word, last in result["dec"]], 9)
     return files
 
 

@@ -319,6 +319,11 @@ def check_case_files():
         meta = [int(line, 16) for line in lines["meta.hex"][1:]]
         sizes = {"meta.hex": (8, 10), "tables.hex": (2, 64), "stim_coef.hex": (18, meta[2]),
                  "stim_qf.hex": (5, meta[3]), "exp_wc.hex": (33, meta[4]), "exp_dec.hex": (9, meta[5])}
+        if "alt_wc.hex" in lines:
+            sizes["alt_wc.hex"] = (33, meta[4])
+            sizes["alt_dec.hex"] = (9, len(lines["alt_dec.hex"]) - 1)
+            ends = sum(1 for line in lines["alt_dec.hex"][1:] if int(line, 16) >> 32)
+            expect(ends, meta[1], "tiles of %s/alt_dec.hex" % name)
         for file_name, (width, count) in sizes.items():
             expect(lines[file_name][0], gen_cases.HEADER, "first line of %s/%s" % (name, file_name))
             body = lines[file_name][1:]

@@ -4,6 +4,7 @@
 module jxl_bsd_tb;
 
   localparam int MaxTiles = 16;
+  localparam int MaxRunTiles = 40;
   localparam int LayerCoefs = 4096;
 
   // The port width follows the design's default LANES, which the cases must match
@@ -113,6 +114,10 @@ module jxl_bsd_tb;
   logic [131:0] exp_wc [0:MaxTiles*512-1];
   logic [35:0] exp_dec [0:MaxTiles*64-1];
   int dec_tile_first [0:MaxTiles];
+  logic [131:0] alt_wc [0:MaxTiles*512-1];
+  logic [35:0] alt_dec [0:MaxTiles*64-1];
+  int alt_dec_first [0:MaxTiles];
+  bit two_sets = 1'b0;
   int lanes;
   int tiles;
   int n_coef;
@@ -137,6 +142,9 @@ module jxl_bsd_tb;
   bit qf_enable = 1'b0;
   int coef_limit = 0;
   int qf_limit = 0;
+  int coef_hold_beat = -1;
+  longint coef_hold_until = 0;
+  longint qf_release_cycle = 0;
 
   // Run state
   longint cycle = 0;
@@ -164,9 +172,15 @@ module jxl_bsd_tb;
   longint wc_hold_until = 0;
   bit wc_hold_done = 1'b0;
   bit dec_held_this_tile = 1'b0;
-  longint tile_start_cycle [0:MaxTiles-1];
-  longint dec_done_cycle [0:MaxTiles-1];
+  longint tile_start_cycle [0:MaxRunTiles-1];
+  longint dec_done_cycle [0:MaxRunTiles-1];
+  longint field_done_cycle [0:MaxRunTiles-1];
+  longint last_beat_cycle = 0;
   int apb_waits = 0;
+  int fail_limit = MaxFails;
+  longint pclk_edge_cycle = 0;
+  longint ctrl_setup_cycle = -1;
+  realtime ctrl_setup_time = 0.0;
 
   // Clocks
   real clk_period = 1.0;
@@ -195,7 +209,7 @@ module jxl_bsd_tb;
   function automatic void fail(string msg);
     fails++;
     $display("BENCH FAIL [%0s] %0.3f ns: %0s", test_name, $realtime, msg);
-    if (fails >= MaxFails) begin
+    if (fails >= fail_limit) begin
       $display("BENCH FAIL %0d errors, stopping", fails);
       $finish;
     end
@@ -250,6 +264,7 @@ module jxl_bsd_tb;
     if (beat % beats_per_layer == beats_per_layer - 1) coef_ready_low_due = 1'b1;
     if (beat == beats_per_tile - 1)
       note($sformatf("tile %0d: last coefficient beat accepted (cycle %0d)", tile, cycle));
+    last_beat_cycle = cycle;
     coef_idx++;
   endfunction
 
@@ -260,13 +275,20 @@ module jxl_bsd_tb;
     if (tile >= 2 && dec_tiles < tile - 1)
       fail($sformatf("step %0d of tile %0d accepted before dec_tlast of tile %0d",
                      qf_idx % 64, tile, tile - 2));
-    if (qf_idx % 64 == 63) qf_ready_low_due = 1'b1;
+    if (qf_idx % 64 == 63) begin
+      qf_ready_low_due = 1'b1;
+      field_done_cycle[tile] = cycle;
+    end
     qf_idx++;
   endfunction
 
   // Coefficient word seen on wc
   function automatic void wc_accept();
     logic [131:0] expect_word;
+    if (two_sets) begin
+      wc_accept_two_sets();
+      return;
+    end
     if (wc_idx >= n_wc) begin
       fail($sformatf("extra wc word after all %0d words: data %032h last %0d", n_wc, wc_tdata, wc_tlast));
       return;
@@ -286,6 +308,10 @@ module jxl_bsd_tb;
   // Decision seen on dec
   function automatic void dec_accept();
     logic [35:0] expect_word;
+    if (two_sets) begin
+      dec_accept_two_sets();
+      return;
+    end
     if (dec_idx >= n_dec) begin
       fail($sformatf("extra decision after all %0d: %0s", n_dec, dec_text({dec_tlast, dec_tdata})));
       return;
@@ -336,6 +362,8 @@ module jxl_bsd_tb;
       fail($sformatf("coef_tready high in the cycle after the last beat of a layer (beat %0d)", coef_idx - 1));
     if (qf_due && qf_tready && rst_n)
       fail($sformatf("qf_tready high in the cycle after the 64th step (step %0d)", qf_idx - 1));
+
+    if (two_sets && rst_n) watch_layer_zero();
 
     // Input transfers
     coef_moved = coef_tvalid && coef_tready;
@@ -412,11 +440,12 @@ module jxl_bsd_tb;
       coef_tvalid <= 1'b0;
     end else if (coef_tvalid && !coef_moved) begin
       coef_tvalid <= 1'b1;
-    end else if (coef_enable && coef_idx < coef_limit && $urandom_range(99) >= coef_gap_pct) begin
+    end else if (coef_enable && coef_idx < coef_limit && !(coef_idx == coef_hold_beat && cycle < coef_hold_until)
+                 && $urandom_range(99) >= coef_gap_pct) begin
       coef_tvalid <= 1'b1;
-      coef_tdata <= stim_coef[coef_idx][CoefBits-1:0];
-      coef_tuser <= stim_coef[coef_idx][67:64];
-      coef_tlast <= stim_coef[coef_idx][68];
+      coef_tdata <= stim_coef[coef_idx % n_coef][CoefBits-1:0];
+      coef_tuser <= stim_coef[coef_idx % n_coef][67:64];
+      coef_tlast <= stim_coef[coef_idx % n_coef][68];
     end else begin
       coef_tvalid <= 1'b0;
       coef_tdata <= CoefBits'({junk, ~junk});
@@ -429,10 +458,10 @@ module jxl_bsd_tb;
       qf_tvalid <= 1'b0;
     end else if (qf_tvalid && !qf_moved) begin
       qf_tvalid <= 1'b1;
-    end else if (qf_enable && qf_idx < qf_limit && $urandom_range(99) >= qf_gap_pct) begin
+    end else if (qf_enable && qf_idx < qf_limit && cycle >= qf_release_cycle && $urandom_range(99) >= qf_gap_pct) begin
       qf_tvalid <= 1'b1;
-      qf_tdata <= stim_qf[qf_idx][15:0];
-      qf_tlast <= stim_qf[qf_idx][16];
+      qf_tdata <= stim_qf[qf_idx % n_qf][15:0];
+      qf_tlast <= stim_qf[qf_idx % n_qf][16];
     end else begin
       qf_tvalid <= 1'b0;
       qf_tdata <= junk[23:8];
@@ -459,6 +488,13 @@ module jxl_bsd_tb;
     pcycle++;
     if (!presetn) apb_reset_edges++;
     else apb_reset_edges = 0;
+
+    // Note the clk edge after each pclk edge
+    pclk_edge_cycle = cycle + 1;
+    if (psel && !penable && pwrite && paddr == AddrCtrl && pwdata[0]) begin
+      ctrl_setup_cycle = cycle + 1;
+      ctrl_setup_time = $realtime;
+    end
     if (apb_reset_edges > ResetGrace && pready) fail("pready high while presetn is asserted");
 
     // Check PRDATA is 0 outside the cycle that completes a read
@@ -490,10 +526,10 @@ module jxl_bsd_tb;
       field_tile = 0;
       field_varblock = 0;
     end
-    if (dec_tvalid && dec_tready && rst_n && field_tile < tiles) begin
+    if (dec_tvalid && dec_tready && rst_n && (field_tile < tiles || two_sets)) begin
       anchor = int'(dec_tdata[9:4]);
       step = dec_tdata[31:16];
-      sent = stim_qf[64 * field_tile + anchor][15:0];
+      sent = stim_qf[(64 * field_tile + anchor) % n_qf][15:0];
       if (qf_idx <= 64 * field_tile + anchor)
         fail($sformatf("field order: tile %0d varblock %0d carries step %04h at anchor %0d, %0s, before its own step moved on qf (%0d steps moved)",
                        field_tile, field_varblock, step, anchor, field_origin(anchor, step), qf_idx));
@@ -508,6 +544,438 @@ module jxl_bsd_tb;
     end
   end
   // ---- End of field order on the decision stream ----
+
+  // ---- Commit at a tile start ----
+  // A CTRL.COMMIT request is swept across the start of a tile, with the field
+  // as the start's last condition (case 1) and with the end of the previous
+  // tile's gap (case 2). Each tile's outputs are matched against both table
+  // sets. An offset counts clk edges from the 64th step (case 1) or from the
+  // first beat predicted without a commit (case 2) to the clk edge after the
+  // CTRL setup edge. Case 1 takes every edge from a request that reaches the
+  // clk domain just before the 64th step to one just after the first beat,
+  // then one late request; case 2 takes every other edge.
+  localparam int PauseBack = 48;
+
+  // A request counts as pending before the first beat only with one edge to
+  // spare over the latency measured between tiles, because the start of a
+  // tile may apply it a cycle later than an idle block does.
+  localparam int CommitMargin = 1;
+  localparam int FieldLastLow = -6;
+  localparam int FieldLastHigh = 8;
+  localparam int FieldLastLate = 12;
+  localparam int GapLastLow = -14;
+  localparam int GapLastHigh = 0;
+  localparam int GapLastStep = 2;
+
+  longint commit_latency = -1;
+  int start_case [0:MaxRunTiles-1];
+  longint start_setup [0:MaxRunTiles-1];
+  realtime start_setup_time [0:MaxRunTiles-1];
+  longint start_ref [0:MaxRunTiles-1];
+  int start_old [0:MaxRunTiles-1];
+  int start_new [0:MaxRunTiles-1];
+  int start_commit [0:MaxRunTiles-1];
+  longint drop_cycle [0:MaxRunTiles-1];
+  int drop_beat [0:MaxRunTiles-1];
+  int drop_count [0:MaxRunTiles-1];
+  bit [1:0] wc_sets [0:MaxRunTiles-1];
+  bit [1:0] dec_sets [0:MaxRunTiles-1];
+  bit [1:0] wc_match = 2'b11;
+  bit [1:0] dec_match = 2'b11;
+  int wc_word = 0;
+  int dec_word = 0;
+  int judged = 0;
+  int sweep_failures = 0;
+
+  // Match a wc word against both sets
+  function automatic void wc_accept_two_sets();
+    int content;
+    logic [131:0] first;
+    logic [131:0] second;
+    content = wc_tiles % tiles;
+    if (wc_word == 0) wc_match = 2'b11;
+    first = exp_wc[512 * content + wc_word];
+    second = alt_wc[512 * content + wc_word];
+    if (wc_tdata != first[127:0] || wc_tlast != first[128]) wc_match[0] = 1'b0;
+    if (wc_tdata != second[127:0] || wc_tlast != second[128]) wc_match[1] = 1'b0;
+    wc_idx++;
+    wc_word++;
+    if (wc_tlast || wc_word == 512) begin
+      wc_sets[wc_tiles] = wc_match;
+      note($sformatf("tile %0d: all coefficient words out", wc_tiles));
+      wc_tiles++;
+      wc_word = 0;
+      judge_done_tiles();
+    end
+  endfunction
+
+  // Match a decision against both sets
+  function automatic void dec_accept_two_sets();
+    int content;
+    int first;
+    int second;
+    content = dec_tiles % tiles;
+    if (dec_word == 0) dec_match = 2'b11;
+    first = dec_tile_first[content] + dec_word;
+    second = alt_dec_first[content] + dec_word;
+    if (first >= dec_tile_first[content + 1] || {dec_tlast, dec_tdata} != exp_dec[first][32:0]) dec_match[0] = 1'b0;
+    if (second >= alt_dec_first[content + 1] || {dec_tlast, dec_tdata} != alt_dec[second][32:0]) dec_match[1] = 1'b0;
+    dec_idx++;
+    dec_word++;
+    if (dec_tlast) begin
+      dec_done_cycle[dec_tiles] = cycle;
+      dec_sets[dec_tiles] = dec_match;
+      note($sformatf("tile %0d: decisions out, %0d varblocks (cycle %0d)", dec_tiles, dec_word, cycle));
+      dec_tiles++;
+      dec_word = 0;
+      judge_done_tiles();
+    end
+  endfunction
+
+  // Watch coef_tready in layer 0
+  function automatic void watch_layer_zero();
+    int tile;
+    int beat;
+    tile = coef_idx / beats_per_tile;
+    beat = coef_idx % beats_per_tile;
+    if (tile >= MaxRunTiles || beat == 0 || beat >= beats_per_layer || !coef_tvalid || coef_tready) return;
+
+    // Allow the cycle after the last beat but one, which the block cannot yet tell from the last
+    if (beat == beats_per_layer - 1 && cycle == last_beat_cycle + 1) return;
+    if (drop_count[tile] == 0) begin
+      drop_cycle[tile] = cycle;
+      drop_beat[tile] = beat - 1;
+    end
+    drop_count[tile]++;
+  endfunction
+
+  function automatic string set_text(int set);
+    return set < 0 ? "neither set" : $sformatf("set %0d", set);
+  endfunction
+
+  // Judge the finished tiles
+  function automatic void judge_done_tiles();
+    while (judged < wc_tiles && judged < dec_tiles && judged < MaxRunTiles) begin
+      judge_tile(judged);
+      judged++;
+    end
+  endfunction
+
+  function automatic void judge_tile(int tile);
+    bit [1:0] both;
+    int priced;
+    longint first_beat;
+    longint setup;
+    bit must_new;
+    bit must_old;
+    string seen;
+    string wrong;
+    both = wc_sets[tile] & dec_sets[tile];
+    priced = both == 2'b01 ? 0 : both == 2'b10 ? 1 : -1;
+    first_beat = tile_start_cycle[tile];
+    setup = start_setup[tile];
+    wrong = "";
+
+    // Describe the start
+    if (start_case[tile] == 0) begin
+      seen = $sformatf("no request at its start, priced with %0s", set_text(priced));
+      if (priced != start_old[tile]) wrong = $sformatf("expected set %0d", start_old[tile]);
+    end else begin
+      must_new = setup + commit_latency + CommitMargin <= first_beat;
+      must_old = setup >= first_beat;
+      seen = $sformatf("case %0d offset %0d from the %0s: CTRL setup edge %0d clk edges (%0.1f ns) before the first beat at cycle %0d, request in the clk domain %0s; priced with %0s (old %0d, new %0d); CTRL.COMMIT %0d after the first beat",
+                       start_case[tile], int'(setup - start_ref[tile]),
+                       start_case[tile] == 1 ? "64th step" : "predicted gap end", int'(first_beat - setup),
+                       (real'(first_beat) - 0.5) * clk_period - start_setup_time[tile], first_beat,
+                       must_new ? "before it" : must_old ? "after it" : "around it",
+                       set_text(priced), start_old[tile], start_new[tile], start_commit[tile]);
+      if (start_case[tile] == 2) seen = {seen, $sformatf("; first beat %0d cycles after the predicted gap end",
+                                                         int'(first_beat - start_ref[tile]))};
+      if (priced < 0)
+        wrong = "outputs match neither set";
+      else if (must_new && priced != start_new[tile])
+        wrong = "a request pending before the first beat must price the tile with the new set";
+      else if (must_old && priced != start_old[tile])
+        wrong = "a request that reaches the clk domain after the first beat must leave the tile with the old set";
+      else if (priced == start_new[tile] && start_commit[tile] != 0)
+        wrong = "CTRL.COMMIT must read 0 once the commit has been applied";
+      else if (priced == start_old[tile] && start_commit[tile] != 1)
+        wrong = "CTRL.COMMIT must read 1 while the commit waits for the next tile";
+      if (must_new && start_commit[tile] != 0)
+        wrong = {wrong, wrong == "" ? "" : "; ", "CTRL.COMMIT must read 0 after the first beat when the request was pending before it"};
+    end
+    if (drop_count[tile] != 0) begin
+      seen = {seen, $sformatf("; coef_tready low in layer 0 at cycle %0d (%0d after the first beat, after beat %0d), %0d cycles with coef_tvalid high",
+                              drop_cycle[tile], int'(drop_cycle[tile] - first_beat), drop_beat[tile], drop_count[tile])};
+      wrong = {wrong, wrong == "" ? "" : "; ", "coef_tready may drop in layer 0 only after a beat that could be the last"};
+    end
+    if (wrong == "") begin
+      note($sformatf("tile %0d: %0s", tile, seen));
+    end else begin
+      sweep_failures++;
+      fail($sformatf("tile %0d: %0s: %0s", tile, seen, wrong));
+    end
+  endfunction
+
+  // Find the first pclk setup edge from a clk cycle on
+  function automatic longint pclk_setup_from(longint earliest);
+    longint edge_cycle;
+    edge_cycle = pclk_edge_cycle;
+    while (edge_cycle < earliest) edge_cycle += 10;
+    return edge_cycle;
+  endfunction
+
+  // Request a commit at a chosen pclk edge
+  task automatic commit_request_at(longint setup_cycle);
+    logic [31:0] unused;
+    bit err;
+    int result;
+    do @(negedge pclk); while (pclk_edge_cycle + 10 < setup_cycle);
+    if (pclk_edge_cycle + 10 != setup_cycle)
+      fail($sformatf("commit request for clk edge %0d missed its pclk edge", setup_cycle));
+    apb_access(1'b1, AddrCtrl, 32'h1, 4'hF, unused, err, result);
+    if (result != 0 || err) fail("CTRL write of the commit request did not complete cleanly");
+  endtask
+
+  // Poll CTRL until the commit has been applied
+  task automatic wait_commit_applied(string what);
+    logic [31:0] data;
+    bit err;
+    for (int polls = 0; polls < 50; polls++) begin
+      reg_read(AddrCtrl, data, err);
+      if (!err && !data[0]) return;
+    end
+    fail($sformatf("CTRL.COMMIT still 1 after 50 polls %0s", what));
+  endtask
+
+  // Measure the commit latency at the ports. With the field in and no beat
+  // offered, the block applies a commit with coef_tready low, so the drop
+  // shows when the request took effect.
+  task automatic calibrate_commit();
+    longint setup;
+    longint low;
+    int low_cycles;
+    qf_limit = 64;
+    coef_limit = 0;
+    qf_enable = 1'b1;
+    coef_enable = 1'b1;
+    while (!(qf_idx == 64 && coef_tready)) @(negedge clk);
+    wait_clk(20);
+    setup = pclk_setup_from(cycle + 20);
+    low = -1;
+    low_cycles = 0;
+    fork
+      commit_request_at(setup);
+      while (cycle < setup + 100) begin
+        @(negedge clk);
+        if (!coef_tready) begin
+          if (low < 0) low = cycle + 1;
+          low_cycles++;
+        end
+      end
+    join
+    if (low < 0 || ctrl_setup_cycle != setup) begin
+      fail("commit applied between tiles without coef_tready low, so the commit latency cannot be measured");
+      $display("BENCH FAIL no commit latency");
+      $finish;
+    end
+    commit_latency = low - ctrl_setup_cycle;
+    note($sformatf("commit latency: coef_tready low %0d clk edges after the CTRL setup edge, for %0d cycle%0s",
+                   commit_latency, low_cycles, low_cycles == 1 ? "" : "s"));
+    wait_commit_applied("after the commit between tiles");
+  endtask
+
+  // Strike an offset off its list
+  function automatic void take_target(ref int targets [$], input int offset);
+    foreach (targets[i]) begin
+      if (targets[i] == offset) begin
+        targets.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  task automatic commit_start_run();
+    int field_targets [$];
+    int gap_targets [$];
+    int active;
+    int shadow;
+    bit pending;
+    int tile;
+    int next;
+    int plan;
+    int last_plan;
+    int offset;
+    int target;
+    longint gap_lead;
+    longint step_lead;
+    longint paused;
+    longint base;
+    longint setup;
+    longint release_cycle;
+    logic [31:0] data;
+    bit err;
+
+    if (clk_period != 1.0) begin
+      $display("BENCH FAIL [%0s] the sweep steps pclk edges of ten clk cycles and needs a 1.0 ns clk, not %0.3f ns",
+               test_name, clk_period);
+      $finish;
+    end
+    fail_limit = MaxRunTiles + MaxFails;
+    for (int i = 0; i < MaxRunTiles; i++) begin
+      start_case[i] = 0;
+      start_setup[i] = -1;
+      start_commit[i] = -1;
+      drop_count[i] = 0;
+    end
+    for (int d = FieldLastLow; d <= FieldLastHigh; d++) field_targets.push_back(d);
+    field_targets.push_back(FieldLastLate);
+    for (int d = GapLastLow; d <= GapLastHigh; d += GapLastStep) gap_targets.push_back(d);
+    note($sformatf("sweep: %0d offsets from the 64th step, %0d from the end of the tile gap",
+                   field_targets.size(), gap_targets.size()));
+
+    // Calibrate with set 0, then load set 1 into the shadow tables
+    program_set(0);
+    calibrate_commit();
+    active = 0;
+    program_set(1);
+    shadow = 1;
+    pending = 1'b0;
+
+    // Time the tile gap with tiles 0 and 1
+    start_old[0] = 0;
+    start_old[1] = 0;
+    coef_limit = 2 * beats_per_tile;
+    qf_limit = 128;
+    coef_hold_beat = beats_per_tile - PauseBack;
+    coef_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (coef_idx < coef_hold_beat) @(negedge clk);
+    paused = cycle;
+    coef_hold_until = paused + 2;
+    while (coef_idx <= beats_per_tile) @(negedge clk);
+    gap_lead = tile_start_cycle[1] - (paused + 3);
+    note($sformatf("tile gap: tile 1 started %0d cycles after beat %0d of tile 0 moved", gap_lead, coef_hold_beat));
+    step_lead = 64;
+    last_plan = 1;
+
+    tile = 1;
+    forever begin
+      // Read CTRL.COMMIT once the tile has started
+      if (start_case[tile] != 0) begin
+        reg_read(AddrCtrl, data, err);
+        start_commit[tile] = err ? -1 : int'(data[0]);
+        note($sformatf("tile %0d: CTRL.COMMIT reads %0d after the first beat", tile, data[0]));
+        if (data[0]) pending = 1'b1;
+        else active = shadow;
+      end
+      if ((field_targets.size() == 0 && gap_targets.size() == 0) || tile + 1 >= MaxRunTiles) break;
+
+      // A commit still pending is applied at the next point between tiles, so
+      // only a field-last start may follow. Once those offsets are all taken,
+      // that start repeats the earliest one, which leaves nothing pending.
+      next = tile + 1;
+      if (pending || gap_targets.size() == 0) plan = 1;
+      else if (field_targets.size() == 0) plan = 2;
+      else plan = 3 - last_plan;
+      last_plan = plan;
+      coef_limit = (next + 1) * beats_per_tile;
+      start_case[next] = plan;
+      target = plan == 2 ? gap_targets[0] : field_targets.size() != 0 ? field_targets[0] : FieldLastLow;
+
+      if (plan == 2) begin
+        // Send the field now and pause late in this tile to place the gap end
+        qf_limit = 64 * (next + 1);
+        if (shadow == active) begin
+          program_set(1 - active);
+          shadow = 1 - active;
+        end
+        coef_hold_beat = next * beats_per_tile - PauseBack;
+        coef_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        if (coef_idx > coef_hold_beat) fail($sformatf("tile %0d: pause beat %0d already passed", tile, coef_hold_beat));
+        while (coef_idx < coef_hold_beat) @(negedge clk);
+        paused = cycle;
+        base = paused + 3 + gap_lead;
+        setup = pclk_setup_from(base + target);
+        coef_hold_until = paused + 2 + (setup - base - target);
+        start_ref[next] = base + (setup - base - target);
+        start_old[next] = active;
+        start_new[next] = shadow;
+        note($sformatf("tile %0d: gap last, request %0d cycles from the predicted gap end (cycle %0d), source paused %0d cycles",
+                       next, target, start_ref[next], int'(setup - base - target)));
+        commit_request_at(setup);
+      end else begin
+        // Release the field at a chosen cycle once this tile's gap is over
+        if (!pending && shadow == active) begin
+          program_set(1 - active);
+          shadow = 1 - active;
+        end
+        while (dec_tiles < next) @(negedge clk);
+        if (pending) begin
+          reg_read(AddrCtrl, data, err);
+          if (err || data[0]) begin
+            fail($sformatf("tile %0d: CTRL.COMMIT still %0d after the tile gap, the next point between tiles", tile, data[0]));
+            wait_commit_applied("after the tile gap");
+          end
+          active = shadow;
+          pending = 1'b0;
+          program_set(1 - active);
+          shadow = 1 - active;
+        end
+        setup = pclk_setup_from(cycle + 100);
+        release_cycle = setup - target - step_lead;
+        qf_release_cycle = release_cycle;
+        qf_limit = 64 * (next + 1);
+        start_old[next] = active;
+        start_new[next] = shadow;
+        note($sformatf("tile %0d: field last, request %0d cycles from the 64th step, field released at cycle %0d",
+                       next, target, release_cycle));
+        commit_request_at(setup);
+      end
+      start_setup[next] = ctrl_setup_cycle;
+      start_setup_time[next] = ctrl_setup_time;
+      while (coef_idx <= next * beats_per_tile) @(negedge clk);
+
+      // Strike the offset reached
+      if (plan == 1) begin
+        start_ref[next] = field_done_cycle[next];
+        step_lead = field_done_cycle[next] - release_cycle;
+      end
+      offset = int'(start_setup[next] - start_ref[next]);
+      if (plan == 1) take_target(field_targets, offset);
+      else take_target(gap_targets, offset);
+      tile = next;
+    end
+
+    // Wait for the last tile's outputs and its commit
+    note("sweep done, waiting for the last tile");
+    while (judged <= tile && cycle - last_activity < 20000) @(negedge clk);
+    if (judged <= tile) fail($sformatf("outputs of tile %0d never completed", judged));
+    if (pending) wait_commit_applied("after the last tile");
+    reg_expect(AddrStatus, 32'h0, "STATUS at the end");
+
+    // Report the offsets reached
+    for (int plan = 1; plan <= 2; plan++) begin
+      string offsets;
+      string leads;
+      offsets = "";
+      leads = "";
+      for (int i = 2; i <= tile; i++) begin
+        if (start_case[i] == plan) begin
+          offsets = {offsets, $sformatf(" %0d", int'(start_setup[i] - start_ref[i]))};
+          leads = {leads, $sformatf(" %0d", int'(tile_start_cycle[i] - start_setup[i]))};
+        end
+      end
+      note($sformatf("case %0d offsets:%0s", plan, offsets));
+      note($sformatf("case %0d setup edges before the first beat, in clk edges:%0s", plan, leads));
+    end
+    if (field_targets.size() != 0 || gap_targets.size() != 0)
+      fail($sformatf("sweep left %0d field-last and %0d gap-last offsets unreached", field_targets.size(), gap_targets.size()));
+    note($sformatf("%0d tiles, %0d of them with a wrong start", tile + 1, sweep_failures));
+    if (fails == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", fails);
+    $finish;
+  endtask
+  // ---- End of commit at a tile start ----
 
   // Waiting tasks
   task automatic wait_clk(int n);
@@ -985,6 +1453,13 @@ module jxl_bsd_tb;
     $readmemh({dir, "stim_qf.hex"}, stim_qf);
     $readmemh({dir, "exp_wc.hex"}, exp_wc);
     $readmemh({dir, "exp_dec.hex"}, exp_dec);
+    fd = $fopen({dir, "alt_wc.hex"}, "r");
+    two_sets = fd != 0;
+    if (two_sets) begin
+      $fclose(fd);
+      $readmemh({dir, "alt_wc.hex"}, alt_wc);
+      $readmemh({dir, "alt_dec.hex"}, alt_dec);
+    end
     lanes = int'(meta[0]);
     tiles = int'(meta[1]);
     n_coef = int'(meta[2]);
@@ -1013,6 +1488,21 @@ module jxl_bsd_tb;
       end
       if (tile != tiles) begin
         $display("BENCH FAIL case %0s: exp_dec.hex has %0d tiles, meta.hex %0d", case_name, tile, tiles);
+        $finish;
+      end
+    end
+    if (two_sets) begin
+      int tile;
+      tile = 0;
+      alt_dec_first[0] = 0;
+      for (int i = 0; i < MaxTiles * 64 && tile < tiles; i++) begin
+        if (alt_dec[i][32] === 1'b1) begin
+          tile++;
+          alt_dec_first[tile] = i + 1;
+        end
+      end
+      if (tile != tiles) begin
+        $display("BENCH FAIL case %0s: alt_dec.hex has %0d tiles, meta.hex %0d", case_name, tile, tiles);
         $finish;
       end
     end
@@ -1046,7 +1536,7 @@ module jxl_bsd_tb;
   // ---- End of start state report ----
 
   // Test sequence
-  initial begin
+  initial begin : test_sequence
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "workload" || test_name == "backpressure") case_name = "workload";
     else if (test_name == "reset_clk" || test_name == "reset_min") case_name = "defaults";
@@ -1106,6 +1596,10 @@ module jxl_bsd_tb;
     presetn <= 1'b1;
     wait_pclk(8);
 
+    if (test_name == "commit_start") begin
+      commit_start_run();
+      disable test_sequence;
+    end
     check_registers();
     if (meta[9] == 0) begin
       program_set(0);
