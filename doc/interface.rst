@@ -113,7 +113,10 @@ reset completes with ``PSLVERR`` and changes nothing. A write to ``ID`` or
 ``TILES`` completes without ``PSLVERR`` and changes nothing. ``PREADY`` is
 low in at least the first three cycles of the access phase of every
 clk-domain access, because of the handshake. ``ID`` is served in the pclk
-domain in two cycles.
+domain in two cycles. A clk-domain write takes effect at the fourth or
+fifth clk edge after the pclk edge that ends its setup phase, because the
+request passes a two-flop synchronizer, and a ``CTRL.COMMIT`` request is
+pending from that edge.
 
 =======  ===========  ======  =====  ==========  ================================
 offset   name         access  width  reset       meaning
