@@ -116,7 +116,10 @@ clk-domain access, because of the handshake. ``ID`` is served in the pclk
 domain in two cycles. A clk-domain write takes effect at the fourth or
 fifth clk edge after the pclk edge that ends its setup phase, because the
 request passes a two-flop synchronizer, and a ``CTRL.COMMIT`` request is
-pending from that edge.
+pending from that edge. This holds when the previous clk-domain access
+completed at least two pclk edges before the setup phase ended. An access
+that follows sooner raises its request one pclk edge later, once the
+bridge has seen the previous acknowledge fall.
 
 =======  ===========  ======  =====  ==========  ================================
 offset   name         access  width  reset       meaning
