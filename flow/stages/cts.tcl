@@ -142,11 +142,15 @@ proc report_means {label means} {
 # entry's 24 flops by bit across the whole fence, so the tree builder's leaf
 # clusters there spanned up to 49 by 24 um, and at global route their clock
 # pins estimated 75.5 ps at SS (run clean-7) against sign-off's 60 ps at
-# TT. The far half of such a net's flops gets a buffer of its own, placed
-# in their middle and fed from the same net as the leaf buffer, which moves
-# to the middle of the near half. Splitting at 40 um left 67.9 ps (run
-# split-1); at 25 um, 254 nets split and 57.4 ps was left (run split-2).
-# Ungated leaves are left alone, since they switch every cycle.
+# TT. Splitting such a net once in two at 25 um left 57.4 ps (run split-2),
+# but halves of up to 71 um remained, and with the mended tile sequencer
+# one of them, routed round a crowded corner on M2, estimated 111.1 ps
+# (run clean-9). The flops are therefore cut in halves along the longer
+# side until every group spans at most 25 um or holds fewer than four. The
+# first group keeps the leaf buffer, which moves to its middle, and every
+# other group gets a buffer of the same size in its middle, fed from the
+# leaf buffer's own input net. Ungated leaves are left alone, since they
+# switch every cycle.
 set split_span 25.0
 set leaves {}
 foreach net [$block getNets] {
@@ -170,56 +174,72 @@ foreach net [$block getNets] {
 proc centre_of {group} {
   set sum_x 0
   set sum_y 0
-  foreach entry $group {
-    lassign [[lindex [lindex $entry 1] 0] getLocation] x y
+  foreach sink $group {
+    lassign [[lindex $sink 0] getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
   list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
 }
-set splits 0
-foreach leaf $leaves {
-  lassign $leaf net driver sinks
+proc split_group {group span} {
   set xs {}
   set ys {}
-  foreach sink $sinks {
+  foreach sink $group {
     lassign [[lindex $sink 0] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($dx + $dy) <= $split_span * $dbu} continue
+  if {($dx + $dy) <= $span || [llength $group] < 4} {
+    return [list $group]
+  }
   set axis [expr {$dx >= $dy ? 0 : 1}]
   set ordered {}
-  foreach sink $sinks {
+  foreach sink $group {
     lappend ordered [list [lindex [[lindex $sink 0] getLocation] $axis] $sink]
   }
   set ordered [lsort -integer -index 0 $ordered]
   set half [expr {[llength $ordered] / 2}]
-  set near [lrange $ordered 0 [expr {$half - 1}]]
-  set far [lrange $ordered $half end]
-  lassign [centre_of $far] far_x far_y
-  lassign [centre_of $near] near_x near_y
-  set pins {}
-  foreach entry $far {
-    set iterm [lindex [lindex $entry 1] 1]
-    lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+  set near {}
+  set far {}
+  foreach entry [lrange $ordered 0 [expr {$half - 1}]] {
+    lappend near [lindex $entry 1]
   }
-  set name clkbuf_split_$splits
-  # insert_buffer appends a number to the names it is given
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
-    -location [list [expr {double($far_x) / $dbu}] [expr {double($far_y) / $dbu}]] \
-    -buffer_name $name -net_name clknet_split_$splits]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  # Feed the new buffer from the leaf buffer's own input net
-  set input [clock_input $buffer]
-  $input disconnect
-  $input connect [[clock_input $driver] getNet]
-  $driver setLocation $near_x $near_y
-  incr splits
+  foreach entry [lrange $ordered $half end] {
+    lappend far [lindex $entry 1]
+  }
+  concat [split_group $near $span] [split_group $far $span]
 }
-step "cts: $splits clock leaf nets wider than $split_span um of half-perimeter split in two"
+set splits 0
+set split_nets 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  set groups [split_group $sinks [expr {$split_span * $dbu}]]
+  if {[llength $groups] < 2} continue
+  incr split_nets
+  foreach group [lrange $groups 1 end] {
+    lassign [centre_of $group] group_x group_y
+    set pins {}
+    foreach sink $group {
+      lappend pins [get_pins "[[lindex $sink 0] getName]/CLK"]
+    }
+    set name clkbuf_split_$splits
+    # insert_buffer appends a number to the names it is given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+      -location [list [expr {double($group_x) / $dbu}] [expr {double($group_y) / $dbu}]] \
+      -buffer_name $name -net_name clknet_split_$splits]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    # Feed the new buffer from the leaf buffer's own input net
+    set input [clock_input $buffer]
+    $input disconnect
+    $input connect [[clock_input $driver] getNet]
+    incr splits
+  }
+  lassign [centre_of [lindex $groups 0]] first_x first_y
+  $driver setLocation $first_x $first_y
+}
+step "cts: $split_nets clock leaf nets wider than $split_span um of half-perimeter split, $splits buffers added"
 
 report_means "tree built" [sink_means]
 
