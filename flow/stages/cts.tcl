@@ -146,7 +146,11 @@ proc report_means {label means} {
 # but halves of up to 71 um remained, and with the mended tile sequencer
 # one of them, routed round a crowded corner on M2, estimated 111.1 ps
 # (run clean-9). The flops are therefore cut in halves along the longer
-# side until every group spans at most 25 um or holds fewer than four. The
+# side until every group spans at most 25 um or holds fewer than four. A
+# dummy load that the tree builder hung on a leaf net (``clkload``) had kept
+# the net out of the split, so the first estimate of this split still
+# showed 61.2 ps on such nets of 63 to 75 um (run clean-10, stopped at
+# global route). Dummy loads now stay on the leaf buffer's net. The
 # first group keeps the leaf buffer, which moves to its middle, and every
 # other group gets a buffer of the same size in its middle, fed from the
 # leaf buffer's own input net. Ungated leaves are left alone, since they
@@ -161,6 +165,8 @@ foreach net [$block getNets] {
   set flops_only 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # Leave the tree builder's dummy loads on the leaf buffer's own net
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
     if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       set flops_only 0
       break
