@@ -67,7 +67,6 @@
       "+test=partition",
       "+test=tables",
       "+test=idle_commit",
-      "+test=commit_start",
       "+test=saturation",
       "+test=fractions",
       "+test=errors",

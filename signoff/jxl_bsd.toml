@@ -146,3 +146,8 @@ fails = "bench:run/test=fractions"
 [[fault]]
 patch = "tests/faults/tree_carry_compare.patch"
 fails = "bench:run/test=fractions"
+
+# Commit at a tile start, sequencer before the mend
+[[fault]]
+patch = "tests/faults/commit_start_late.patch"
+fails = "bench:run/test=idle_commit"

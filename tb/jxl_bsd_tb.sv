@@ -181,6 +181,9 @@ module jxl_bsd_tb;
   longint pclk_edge_cycle = 0;
   longint ctrl_setup_cycle = -1;
   realtime ctrl_setup_time = 0.0;
+  int ctrl_setup_spacing = 0;
+  realtime apb_done_time = -1000.0;
+  string test_label;
 
   // Clocks
   real clk_period = 1.0;
@@ -208,7 +211,7 @@ module jxl_bsd_tb;
   // Failure reporting
   function automatic void fail(string msg);
     fails++;
-    $display("BENCH FAIL [%0s] %0.3f ns: %0s", test_name, $realtime, msg);
+    $display("BENCH FAIL [%0s] %0.3f ns: %0s", test_label, $realtime, msg);
     if (fails >= fail_limit) begin
       $display("BENCH FAIL %0d errors, stopping", fails);
       $finish;
@@ -216,7 +219,7 @@ module jxl_bsd_tb;
   endfunction
 
   function automatic void note(string msg);
-    $display("[%0s] %0.3f ns: %0s", test_name, $realtime, msg);
+    $display("[%0s] %0.3f ns: %0s", test_label, $realtime, msg);
   endfunction
 
   function automatic string dec_text(logic [32:0] word);
@@ -489,11 +492,12 @@ module jxl_bsd_tb;
     if (!presetn) apb_reset_edges++;
     else apb_reset_edges = 0;
 
-    // Note the clk edge after each pclk edge
-    pclk_edge_cycle = cycle + 1;
+    // Note the clk edge before each pclk edge, and the CTRL setup edges
+    pclk_edge_cycle = cycle;
     if (psel && !penable && pwrite && paddr == AddrCtrl && pwdata[0]) begin
-      ctrl_setup_cycle = cycle + 1;
+      ctrl_setup_cycle = cycle;
       ctrl_setup_time = $realtime;
+      ctrl_setup_spacing = int'(($realtime - apb_done_time) / 10.0);
     end
     if (apb_reset_edges > ResetGrace && pready) fail("pready high while presetn is asserted");
 
@@ -549,25 +553,26 @@ module jxl_bsd_tb;
   // A CTRL.COMMIT request is swept across the start of a tile, with the field
   // as the start's last condition (case 1) and with the end of the previous
   // tile's gap (case 2). Each tile's outputs are matched against both table
-  // sets. An offset counts clk edges from the 64th step (case 1) or from the
-  // first beat predicted without a commit (case 2) to the clk edge after the
-  // CTRL setup edge. Case 1 takes every edge from a request that reaches the
-  // clk domain just before the 64th step to one just after the first beat,
-  // then one late request; case 2 takes every other edge.
+  // sets. A start's lead is the clk edge, counted from the pclk edge that
+  // ends the CTRL setup phase, on which the tile's first beat moves. The
+  // request is pending from the fourth or fifth of those edges and prices the
+  // tile when it is pending in the cycle that ends with the first beat's
+  // edge, so a lead of six or more must give the new set, four or less the
+  // old one, and five either, as long as CTRL.COMMIT agrees.
+  //
+  // The sweep plans each lead from the start measured without a commit
+  // (tiles 0 and 1) and strikes it off by the planned lead, so a sequencer
+  // that moves the first beat for a commit cannot stall it. The judgment and
+  // the closing check of the window use the lead reached.
   localparam int PauseBack = 48;
+  localparam int PendingEarliest = 4;
+  localparam int PendingLatest = 5;
+  localparam int FieldLeadLow = 3;
+  localparam int FieldLeadHigh = 18;
+  localparam int FieldLeadLate = -8;
+  localparam int GapLeadLow = 3;
+  localparam int GapLeadHigh = 15;
 
-  // A request counts as pending before the first beat only with one edge to
-  // spare over the latency measured between tiles, because the start of a
-  // tile may apply it a cycle later than an idle block does.
-  localparam int CommitMargin = 1;
-  localparam int FieldLastLow = -6;
-  localparam int FieldLastHigh = 8;
-  localparam int FieldLastLate = 12;
-  localparam int GapLastLow = -14;
-  localparam int GapLastHigh = 0;
-  localparam int GapLastStep = 2;
-
-  longint commit_latency = -1;
   int start_case [0:MaxRunTiles-1];
   longint start_setup [0:MaxRunTiles-1];
   realtime start_setup_time [0:MaxRunTiles-1];
@@ -575,6 +580,8 @@ module jxl_bsd_tb;
   int start_old [0:MaxRunTiles-1];
   int start_new [0:MaxRunTiles-1];
   int start_commit [0:MaxRunTiles-1];
+  int start_plan [0:MaxRunTiles-1];
+  int start_verdict [0:MaxRunTiles-1];
   longint drop_cycle [0:MaxRunTiles-1];
   int drop_beat [0:MaxRunTiles-1];
   int drop_count [0:MaxRunTiles-1];
@@ -649,6 +656,12 @@ module jxl_bsd_tb;
     drop_count[tile]++;
   endfunction
 
+  // Name a clk edge against the CTRL setup edge
+  function automatic string edge_text(int edge_number);
+    return edge_number > 0 ? $sformatf("on clk edge %0d after the setup edge", edge_number)
+                           : $sformatf("on clk edge %0d before the setup edge", 1 - edge_number);
+  endfunction
+
   function automatic string set_text(int set);
     return set < 0 ? "neither set" : $sformatf("set %0d", set);
   endfunction
@@ -664,49 +677,47 @@ module jxl_bsd_tb;
   function automatic void judge_tile(int tile);
     bit [1:0] both;
     int priced;
-    longint first_beat;
-    longint setup;
+    int lead;
     bit must_new;
     bit must_old;
     string seen;
     string wrong;
     both = wc_sets[tile] & dec_sets[tile];
     priced = both == 2'b01 ? 0 : both == 2'b10 ? 1 : -1;
-    first_beat = tile_start_cycle[tile];
-    setup = start_setup[tile];
+    lead = int'(tile_start_cycle[tile] - start_setup[tile]);
     wrong = "";
 
-    // Describe the start
+    // Classify the start by its lead
     if (start_case[tile] == 0) begin
       seen = $sformatf("no request at its start, priced with %0s", set_text(priced));
       if (priced != start_old[tile]) wrong = $sformatf("expected set %0d", start_old[tile]);
     end else begin
-      must_new = setup + commit_latency + CommitMargin <= first_beat;
-      must_old = setup >= first_beat;
-      seen = $sformatf("case %0d offset %0d from the %0s: CTRL setup edge %0d clk edges (%0.1f ns) before the first beat at cycle %0d, request in the clk domain %0s; priced with %0s (old %0d, new %0d); CTRL.COMMIT %0d after the first beat",
-                       start_case[tile], int'(setup - start_ref[tile]),
-                       start_case[tile] == 1 ? "64th step" : "predicted gap end", int'(first_beat - setup),
-                       (real'(first_beat) - 0.5) * clk_period - start_setup_time[tile], first_beat,
-                       must_new ? "before it" : must_old ? "after it" : "around it",
+      must_new = lead > PendingLatest;
+      must_old = lead <= PendingEarliest;
+      start_verdict[tile] = must_new ? 1 : must_old ? -1 : 0;
+      seen = $sformatf("case %0d lead %0d, planned %0d: first beat on clk edge %0d (%0.1f ns) after the CTRL setup edge, at cycle %0d%0s; request %0s; priced with %0s (old %0d, new %0d); CTRL.COMMIT %0d after the first beat",
+                       start_case[tile], lead, start_plan[tile], lead,
+                       (real'(tile_start_cycle[tile]) - 0.5) * clk_period - start_setup_time[tile],
+                       tile_start_cycle[tile],
+                       start_case[tile] == 1 ? {", 64th step ", edge_text(int'(start_ref[tile] - start_setup[tile]))} : "",
+                       must_new ? "pending before the first beat" : must_old ? "pending after it" : "pending on either side of it",
                        set_text(priced), start_old[tile], start_new[tile], start_commit[tile]);
-      if (start_case[tile] == 2) seen = {seen, $sformatf("; first beat %0d cycles after the predicted gap end",
-                                                         int'(first_beat - start_ref[tile]))};
       if (priced < 0)
         wrong = "outputs match neither set";
       else if (must_new && priced != start_new[tile])
         wrong = "a request pending before the first beat must price the tile with the new set";
       else if (must_old && priced != start_old[tile])
-        wrong = "a request that reaches the clk domain after the first beat must leave the tile with the old set";
+        wrong = "a request pending only after the first beat must leave the tile with the old set";
       else if (priced == start_new[tile] && start_commit[tile] != 0)
         wrong = "CTRL.COMMIT must read 0 once the commit has been applied";
       else if (priced == start_old[tile] && start_commit[tile] != 1)
         wrong = "CTRL.COMMIT must read 1 while the commit waits for the next tile";
-      if (must_new && start_commit[tile] != 0)
-        wrong = {wrong, wrong == "" ? "" : "; ", "CTRL.COMMIT must read 0 after the first beat when the request was pending before it"};
+      if (must_new && start_commit[tile] != 0 && priced != start_new[tile])
+        wrong = {wrong, "; CTRL.COMMIT must read 0 after the first beat when the request was pending before it"};
     end
     if (drop_count[tile] != 0) begin
       seen = {seen, $sformatf("; coef_tready low in layer 0 at cycle %0d (%0d after the first beat, after beat %0d), %0d cycles with coef_tvalid high",
-                              drop_cycle[tile], int'(drop_cycle[tile] - first_beat), drop_beat[tile], drop_count[tile])};
+                              drop_cycle[tile], int'(drop_cycle[tile] - tile_start_cycle[tile]), drop_beat[tile], drop_count[tile])};
       wrong = {wrong, wrong == "" ? "" : "; ", "coef_tready may drop in layer 0 only after a beat that could be the last"};
     end
     if (wrong == "") begin
@@ -717,7 +728,7 @@ module jxl_bsd_tb;
     end
   endfunction
 
-  // Find the first pclk setup edge from a clk cycle on
+  // Find the first pclk edge after a clk edge, named by the clk edge just before it
   function automatic longint pclk_setup_from(longint earliest);
     longint edge_cycle;
     edge_cycle = pclk_edge_cycle;
@@ -725,16 +736,24 @@ module jxl_bsd_tb;
     return edge_cycle;
   endfunction
 
-  // Request a commit at a chosen pclk edge
+  // Request a commit with its setup phase ending at a chosen pclk edge. The
+  // request is pending four or five clk edges later only when the previous
+  // access completed at least two pclk edges before that edge, so wait at
+  // least one falling edge and check the spacing.
   task automatic commit_request_at(longint setup_cycle);
     logic [31:0] unused;
     bit err;
     int result;
     do @(negedge pclk); while (pclk_edge_cycle + 10 < setup_cycle);
     if (pclk_edge_cycle + 10 != setup_cycle)
-      fail($sformatf("commit request for clk edge %0d missed its pclk edge", setup_cycle));
+      fail($sformatf("commit request for the pclk edge after clk edge %0d missed it", setup_cycle));
     apb_access(1'b1, AddrCtrl, 32'h1, 4'hF, unused, err, result);
     if (result != 0 || err) fail("CTRL write of the commit request did not complete cleanly");
+    if (ctrl_setup_cycle != setup_cycle)
+      fail($sformatf("CTRL setup edge after clk edge %0d instead of %0d", ctrl_setup_cycle, setup_cycle));
+    if (ctrl_setup_spacing < 2)
+      fail($sformatf("CTRL write set up %0d pclk edge%0s after the previous access completed, which starts its request a pclk edge late",
+                     ctrl_setup_spacing, ctrl_setup_spacing == 1 ? "" : "s"));
   endtask
 
   // Poll CTRL until the commit has been applied
@@ -748,51 +767,22 @@ module jxl_bsd_tb;
     fail($sformatf("CTRL.COMMIT still 1 after 50 polls %0s", what));
   endtask
 
-  // Measure the commit latency at the ports. With the field in and no beat
-  // offered, the block applies a commit with coef_tready low, so the drop
-  // shows when the request took effect.
-  task automatic calibrate_commit();
-    longint setup;
-    longint low;
-    int low_cycles;
-    qf_limit = 64;
-    coef_limit = 0;
-    qf_enable = 1'b1;
-    coef_enable = 1'b1;
-    while (!(qf_idx == 64 && coef_tready)) @(negedge clk);
-    wait_clk(20);
-    setup = pclk_setup_from(cycle + 20);
-    low = -1;
-    low_cycles = 0;
-    fork
-      commit_request_at(setup);
-      while (cycle < setup + 100) begin
-        @(negedge clk);
-        if (!coef_tready) begin
-          if (low < 0) low = cycle + 1;
-          low_cycles++;
-        end
-      end
-    join
-    if (low < 0 || ctrl_setup_cycle != setup) begin
-      fail("commit applied between tiles without coef_tready low, so the commit latency cannot be measured");
-      $display("BENCH FAIL no commit latency");
-      $finish;
-    end
-    commit_latency = low - ctrl_setup_cycle;
-    note($sformatf("commit latency: coef_tready low %0d clk edges after the CTRL setup edge, for %0d cycle%0s",
-                   commit_latency, low_cycles, low_cycles == 1 ? "" : "s"));
-    wait_commit_applied("after the commit between tiles");
-  endtask
-
-  // Strike an offset off its list
-  function automatic void take_target(ref int targets [$], input int offset);
+  // Strike a lead off its list
+  function automatic void take_target(ref int targets [$], input int lead);
     foreach (targets[i]) begin
-      if (targets[i] == offset) begin
+      if (targets[i] == lead) begin
         targets.delete(i);
         return;
       end
     end
+  endfunction
+
+  // List leads for a report
+  function automatic string list_text(int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+    return text == "" ? " none" : text;
   endfunction
 
   task automatic commit_start_run();
@@ -804,9 +794,8 @@ module jxl_bsd_tb;
     int tile;
     int next;
     int plan;
-    int last_plan;
-    int offset;
     int target;
+    longint beat_lead;
     longint gap_lead;
     longint step_lead;
     longint paused;
@@ -818,69 +807,86 @@ module jxl_bsd_tb;
 
     if (clk_period != 1.0) begin
       $display("BENCH FAIL [%0s] the sweep steps pclk edges of ten clk cycles and needs a 1.0 ns clk, not %0.3f ns",
-               test_name, clk_period);
+               test_label, clk_period);
       $finish;
     end
-    fail_limit = MaxRunTiles + MaxFails;
+
+    // Clear the sweep's records
+    fail_limit = fails + MaxRunTiles + MaxFails;
+    judged = 0;
+    wc_word = 0;
+    dec_word = 0;
     for (int i = 0; i < MaxRunTiles; i++) begin
       start_case[i] = 0;
       start_setup[i] = -1;
       start_commit[i] = -1;
+      start_plan[i] = 0;
+      start_verdict[i] = 0;
       drop_count[i] = 0;
     end
-    for (int d = FieldLastLow; d <= FieldLastHigh; d++) field_targets.push_back(d);
-    field_targets.push_back(FieldLastLate);
-    for (int d = GapLastLow; d <= GapLastHigh; d += GapLastStep) gap_targets.push_back(d);
-    note($sformatf("sweep: %0d offsets from the 64th step, %0d from the end of the tile gap",
-                   field_targets.size(), gap_targets.size()));
 
-    // Calibrate with set 0, then load set 1 into the shadow tables
-    program_set(0);
-    calibrate_commit();
+    // Plan the leads
+    for (int value = FieldLeadHigh; value >= FieldLeadLow; value--) field_targets.push_back(value);
+    field_targets.push_back(FieldLeadLate);
+    for (int value = GapLeadHigh; value >= GapLeadLow; value--) gap_targets.push_back(value);
+    note($sformatf("sweep: planned leads%0s with the field last,%0s with the gap last",
+                   list_text(field_targets), list_text(gap_targets)));
+
+    // Load set 1 into the shadow tables, with set 0 active
     active = 0;
     program_set(1);
     shadow = 1;
     pending = 1'b0;
 
-    // Time the tile gap with tiles 0 and 1
+    // Time the start after the 64th step with tile 0 and the tile gap with tile 1
     start_old[0] = 0;
     start_old[1] = 0;
     coef_limit = 2 * beats_per_tile;
     qf_limit = 128;
     coef_hold_beat = beats_per_tile - PauseBack;
     coef_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    coef_enable = 1'b1;
+    qf_enable = 1'b1;
     while (coef_idx < coef_hold_beat) @(negedge clk);
+    beat_lead = tile_start_cycle[0] - field_done_cycle[0];
     paused = cycle;
     coef_hold_until = paused + 2;
     while (coef_idx <= beats_per_tile) @(negedge clk);
     gap_lead = tile_start_cycle[1] - (paused + 3);
-    note($sformatf("tile gap: tile 1 started %0d cycles after beat %0d of tile 0 moved", gap_lead, coef_hold_beat));
+    note($sformatf("tile start: the first beat moves %0d cycles after the 64th step, and %0d cycles after beat %0d of the previous tile",
+                   beat_lead, gap_lead, coef_hold_beat));
     step_lead = 64;
-    last_plan = 1;
 
     tile = 1;
     forever begin
-      // Read CTRL.COMMIT once the tile has started
+      // Read CTRL.COMMIT once the tile has started, and again late in the tile while it waits
       if (start_case[tile] != 0) begin
         reg_read(AddrCtrl, data, err);
         start_commit[tile] = err ? -1 : int'(data[0]);
         note($sformatf("tile %0d: CTRL.COMMIT reads %0d after the first beat", tile, data[0]));
-        if (data[0]) pending = 1'b1;
-        else active = shadow;
+        if (data[0]) begin
+          pending = 1'b1;
+          while (coef_idx < (tile + 1) * beats_per_tile - PauseBack) @(negedge clk);
+          reg_read(AddrCtrl, data, err);
+          if (err || !data[0])
+            fail($sformatf("tile %0d: CTRL.COMMIT reads %0d in layer 9, before the next point between tiles", tile, data[0]));
+        end else begin
+          active = shadow;
+        end
       end
       if ((field_targets.size() == 0 && gap_targets.size() == 0) || tile + 1 >= MaxRunTiles) break;
 
       // A commit still pending is applied at the next point between tiles, so
-      // only a field-last start may follow. Once those offsets are all taken,
-      // that start repeats the earliest one, which leaves nothing pending.
+      // only a field-last start may follow. Take the gap-last leads first, so
+      // that the pending ones among them find a field-last lead to follow.
+      // Should the field-last leads run out first, repeat the highest one,
+      // which leaves nothing pending.
       next = tile + 1;
       if (pending || gap_targets.size() == 0) plan = 1;
-      else if (field_targets.size() == 0) plan = 2;
-      else plan = 3 - last_plan;
-      last_plan = plan;
+      else plan = 2;
       coef_limit = (next + 1) * beats_per_tile;
       start_case[next] = plan;
-      target = plan == 2 ? gap_targets[0] : field_targets.size() != 0 ? field_targets[0] : FieldLastLow;
+      target = plan == 2 ? gap_targets[0] : field_targets.size() != 0 ? field_targets[0] : FieldLeadHigh;
 
       if (plan == 2) begin
         // Send the field now and pause late in this tile to place the gap end
@@ -895,13 +901,13 @@ module jxl_bsd_tb;
         while (coef_idx < coef_hold_beat) @(negedge clk);
         paused = cycle;
         base = paused + 3 + gap_lead;
-        setup = pclk_setup_from(base + target);
-        coef_hold_until = paused + 2 + (setup - base - target);
-        start_ref[next] = base + (setup - base - target);
+        setup = pclk_setup_from(base - target);
+        coef_hold_until = paused + 2 + (setup + target - base);
+        start_ref[next] = setup + target;
         start_old[next] = active;
         start_new[next] = shadow;
-        note($sformatf("tile %0d: gap last, request %0d cycles from the predicted gap end (cycle %0d), source paused %0d cycles",
-                       next, target, start_ref[next], int'(setup - base - target)));
+        note($sformatf("tile %0d: gap last, lead %0d, first beat predicted at cycle %0d, source paused %0d cycles",
+                       next, target, start_ref[next], int'(setup + target - base)));
         commit_request_at(setup);
       end else begin
         // Release the field at a chosen cycle once this tile's gap is over
@@ -922,27 +928,30 @@ module jxl_bsd_tb;
           shadow = 1 - active;
         end
         setup = pclk_setup_from(cycle + 100);
-        release_cycle = setup - target - step_lead;
+        release_cycle = setup + target - beat_lead - step_lead;
         qf_release_cycle = release_cycle;
         qf_limit = 64 * (next + 1);
         start_old[next] = active;
         start_new[next] = shadow;
-        note($sformatf("tile %0d: field last, request %0d cycles from the 64th step, field released at cycle %0d",
-                       next, target, release_cycle));
+        note($sformatf("tile %0d: field last, lead %0d, field released at cycle %0d", next, target, release_cycle));
         commit_request_at(setup);
       end
       start_setup[next] = ctrl_setup_cycle;
       start_setup_time[next] = ctrl_setup_time;
       while (coef_idx <= next * beats_per_tile) @(negedge clk);
 
-      // Strike the offset reached
+      // Strike the planned lead reached
       if (plan == 1) begin
         start_ref[next] = field_done_cycle[next];
+        start_plan[next] = int'(field_done_cycle[next] + beat_lead - start_setup[next]);
         step_lead = field_done_cycle[next] - release_cycle;
+        take_target(field_targets, start_plan[next]);
+      end else begin
+        start_plan[next] = int'(start_ref[next] - start_setup[next]);
+        take_target(gap_targets, start_plan[next]);
       end
-      offset = int'(start_setup[next] - start_ref[next]);
-      if (plan == 1) take_target(field_targets, offset);
-      else take_target(gap_targets, offset);
+      if (start_plan[next] != target)
+        note($sformatf("tile %0d: planned lead %0d reached instead of %0d", next, start_plan[next], target));
       tile = next;
     end
 
@@ -953,23 +962,33 @@ module jxl_bsd_tb;
     if (pending) wait_commit_applied("after the last tile");
     reg_expect(AddrStatus, 32'h0, "STATUS at the end");
 
-    // Report the offsets reached
+    // Report the leads reached and check that each case brackets the window
     for (int plan = 1; plan <= 2; plan++) begin
-      string offsets;
-      string leads;
-      offsets = "";
-      leads = "";
+      int leads [$];
+      int counts [3];
+      counts = '{0, 0, 0};
       for (int i = 2; i <= tile; i++) begin
         if (start_case[i] == plan) begin
-          offsets = {offsets, $sformatf(" %0d", int'(start_setup[i] - start_ref[i]))};
-          leads = {leads, $sformatf(" %0d", int'(tile_start_cycle[i] - start_setup[i]))};
+          leads.push_back(int'(tile_start_cycle[i] - start_setup[i]));
+          counts[start_verdict[i] + 1]++;
         end
       end
-      note($sformatf("case %0d offsets:%0s", plan, offsets));
-      note($sformatf("case %0d setup edges before the first beat, in clk edges:%0s", plan, leads));
+      note($sformatf("case %0d leads reached:%0s; %0d starts with the old set due, %0d with either, %0d with the new",
+                     plan, list_text(leads), counts[0], counts[1], counts[2]));
+      if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
+        fail($sformatf("case %0d does not bracket the window: %0d starts with the old set due, %0d with either, %0d with the new",
+                       plan, counts[0], counts[1], counts[2]));
+    end
+    begin
+      bit early;
+      early = 1'b0;
+      for (int i = 2; i <= tile; i++)
+        if (start_case[i] == 1 && start_setup[i] + PendingLatest < start_ref[i]) early = 1'b1;
+      if (!early) fail("case 1 has no request pending before the 64th step moved");
     end
     if (field_targets.size() != 0 || gap_targets.size() != 0)
-      fail($sformatf("sweep left %0d field-last and %0d gap-last offsets unreached", field_targets.size(), gap_targets.size()));
+      fail($sformatf("sweep left planned leads unreached:%0s with the field last,%0s with the gap last",
+                     list_text(field_targets), list_text(gap_targets)));
     note($sformatf("%0d tiles, %0d of them with a wrong start", tile + 1, sweep_failures));
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", fails);
@@ -1016,6 +1035,7 @@ module jxl_bsd_tb;
           rdata = prdata;
           err = pslverr;
           result = 0;
+          if (addr != AddrId) apb_done_time = $realtime;
           break;
         end
         waits++;
@@ -1262,13 +1282,13 @@ module jxl_bsd_tb;
     rst_n <= 1'b1;
     wait_pclk(8);
     case_name = next_case;
+    test_label = {test_name, "/", case_name};
     next_case = "";
     load_case();
     if (meta[9] == 0) begin
       program_set(0);
       commit(1'b0);
     end
-    start_sources();
   endtask
 
   // Core reset in mid-traffic with APB accesses during and right after it
@@ -1538,6 +1558,7 @@ module jxl_bsd_tb;
   // Test sequence
   initial begin : test_sequence
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_label = test_name;
     if (test_name == "workload" || test_name == "backpressure") case_name = "workload";
     else if (test_name == "reset_clk" || test_name == "reset_min") case_name = "defaults";
     else if (test_name == "reset_apb") case_name = "tables";
@@ -1548,6 +1569,9 @@ module jxl_bsd_tb;
 
     // Run the lane-end case after the saturation
     if (test_name == "saturation") next_case = "lane_end";
+
+    // Sweep a commit across tile starts after the idle commit
+    if (test_name == "idle_commit") next_case = "commit_start";
 
     #0.1;
     void'($urandom(run_hash + 1));
@@ -1596,10 +1620,6 @@ module jxl_bsd_tb;
     presetn <= 1'b1;
     wait_pclk(8);
 
-    if (test_name == "commit_start") begin
-      commit_start_run();
-      disable test_sequence;
-    end
     check_registers();
     if (meta[9] == 0) begin
       program_set(0);
@@ -1652,8 +1672,13 @@ module jxl_bsd_tb;
     // Follow-on case in the same run
     if (next_case != "") begin
       start_next_case();
-      follow_case();
-      finish_case();
+      if (case_name == "commit_start") begin
+        commit_start_run();
+      end else begin
+        start_sources();
+        follow_case();
+        finish_case();
+      end
     end
   end
 
