@@ -325,7 +325,17 @@ R6    ``idle_commit_missed``        ``idle_commit``        ``CTRL.COMMIT`` still
 M1    ``saturated_candidate_wins``  ``fractions``          ``wc_`` word mismatch in tile 5 of ``bypass``
 M2    ``tree_carry_compare``        ``fractions``          ``wc_`` word mismatch in tile 3 of ``bypass``
 none  ``no_bypass``                 ``fractions``          decision mismatch in the ``fractions`` case
+C1    ``commit_start_late``         ``idle_commit``        tile priced with the old tables after a
+                                                           commit request pending 14 edges before the
+                                                           first beat, and ``coef_tready`` low in
+                                                           layer 0
 ====  ============================  =====================  ===========================================
+
+The patch of row C1 restores the tile sequencer of release 1.0, which
+passed over a table commit that became pending while a tile was being
+opened. The commit sweep that catches it runs in ``idle_commit`` after
+that run's own case and a core reset (run record "Commit at a tile start,
+and release 1.1").
 
 These runs showed three weaknesses of the bench, and each has been answered.
 

@@ -554,13 +554,16 @@ one. A delay buffer ahead of the gates' tree brings the mean arrival of
 the gated flops to that of the ungated flops at FF, because every scan
 link and data path between the two kinds otherwise carries the
 difference (run record "Clock tree, hold margins and macro clocks").
-Below each clock gate the tree builder's leaf nets are kept within 25 um
-of half-perimeter: a wider one is split in two, the far half of its flops
-on a buffer of its own beside the leaf buffer. The register file's read
-trees spread an entry's 24 flops across the fence, and its wider leaf
-nets were routed round crowded gcells, so that their clock pins exceeded
-the 60 ps that sign-off allows at TT (run record "Release 1.1: clock
-gates without trees, and the release run").
+Below each clock gate the flops of a leaf net are kept within 25 um of
+half-perimeter: a wider net's flops are halved along the longer side until
+every group spans at most 25 um or holds fewer than four flops, and each
+group but the first gets a buffer of the leaf buffer's size in its middle,
+fed from the leaf buffer's input. The register file's read trees spread
+an entry's 24 flops across the fence, and its wider leaf nets were routed
+round crowded gcells, so that their clock pins exceeded the 60 ps that
+sign-off allows at TT (run records "Release 1.1: clock gates without
+trees, and the release run" and "Commit at a tile start, and release
+1.1").
 
 The macros' clock pins are taken off the net before the tree is built.
 Each macro then gets a branch of its own from the root net of the register
