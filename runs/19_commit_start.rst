@@ -1,0 +1,114 @@
+Commit at a tile start, and release 1.1
+=======================================
+
+This record covers the mend of the tile sequencer's table commit, the
+bench sweep that finds the fault, and the layout runs of release 1.1 that
+carry the mend (clean-9 to clean-11).
+
+The fault
+---------
+
+With table set A active and set B written into the shadow tables, a
+``CTRL.COMMIT`` request that reached the clk domain after a tile had left
+the point between tiles, and before its first beat, was passed over. The
+field came at one step a cycle, the coefficients were offered from the
+start and both outputs were ready. ``coef_tready`` rose with the commit
+pending, beats 0 and 1 of layer 0 moved, and ``coef_tready`` then fell for
+two cycles with ``coef_tvalid`` high. ``CTRL.COMMIT`` still read 1 inside
+the tile, which was priced with set A, and set B took effect one tile
+late. Release 1.0 (commit 2be525f) has the same sequencer.
+
+Cause
+~~~~~
+
+``jxl_bsd_tile_control`` looked at ``commit_pending`` only in
+``STATE_BETWEEN`` and in ``STATE_STREAM`` of layer 0. The states that open
+a tile (``BEGIN`` to ``OPEN``) passed it over, and ``coef_tready`` rises
+from ``OPEN``. In ``STREAM`` the test ``!layer_touched`` saw only beats
+that had already been registered, so the hold state dropped
+``coef_tready`` after the first beats had moved, the check state saw the
+beat and returned to the stream without applying the commit.
+
+Fix
+~~~
+
+Commit d005c48 applies a pending commit combinationally, without a state
+of its own, in every cycle from the point between tiles to the edge on
+which the tile's first beat moves: in ``BETWEEN``, ``BEGIN``, ``SETTLE``,
+``PREFETCH``, ``LOAD`` and ``OPEN``, and in layer 0's ``STREAM`` while no
+beat has been registered. The lanes read the tables from the registered
+beat on, so a beat that moves on the apply edge is priced with the new
+set. The apply, hold, check and late-apply states and the coefficient
+input's hold go away. A commit between tiles no longer costs a cycle, and
+a commit never holds ``coef_tready`` low. The specification's sections
+"Layer and tile gaps" and "Tables and commit", and the interface's
+"Coefficient stream", "APB registers" and "Outcomes where requests meet",
+now give this window, and the interface gives the clk edge at which a
+write takes effect (the fourth or fifth after the pclk edge that ends its
+setup phase), which the bench needs to judge a request.
+
+Bench
+~~~~~
+
+The sweep was written from the specification, separately from the
+mend. It runs in ``idle_commit`` after that run's own case and a
+core reset, because sign-off allows twelve runs. Each tile of its case has
+winners that differ between its two table sets. A request's lead is the
+number of clk edges from the pclk edge that ends the ``CTRL`` setup phase
+to the edge on which the tile's first beat moves: a lead of 6 or more
+must price the tile with the new set and leave ``CTRL.COMMIT`` at 0 after
+the first beat, a lead of 4 or less must keep the old set, and at 5
+either is allowed if pricing and ``CTRL.COMMIT`` agree. ``coef_tready``
+must stay high inside layer 0 but in the cycle the interface allows. The
+sweep covers every lead from 18 to 3 and -8 with the field sent last, and
+every lead from 15 to 3 with the previous tile's gap ending last, 32 tiles
+in all, and fails if a planned lead was not reached.
+
+============================================  ===================================
+RTL                                           sweep (``idle_commit``)
+============================================  ===================================
+before the mend, first version of the sweep   15 of 28 tiles wrong (``commit_start``)
+before the mend (``commit_start_late``)       20 of 39 tiles wrong
+after the mend                                32 tiles, none wrong
+============================================  ===================================
+
+The first failing line with the patch ``commit_start_late``, which
+restores the old sequencer::
+
+  BENCH FAIL [idle_commit/commit_start] 106054.500 ns: tile 3: case 2 lead 14,
+  planned 14: first beat on clk edge 14 (13.6 ns) after the CTRL setup edge,
+  at cycle 91502; request pending before the first beat; priced with set 1
+  (old 1, new 0); CTRL.COMMIT 1 after the first beat; coef_tready low in
+  layer 0 at cycle 91504 (2 after the first beat, after beat 1), 2 cycles
+  with coef_tvalid high
+
+The first version of the sweep measured the commit's latency from the
+``coef_tready`` drop of the old sequencer, and failed on the mended RTL
+for that reason alone. It now judges each lead by the stated latency.
+
+``signoff run --only lock,design,bench,coverage,mutants,faults`` on the
+mended RTL with the sweep (run bench-3): 12 of 12 runs pass, workload
+14,223 cycles a tile, coverage as before, 29 of 30 mutants caught with
+survivor 5 unchanged, and every planted fault caught, row C1 included
+(figures below). ``scripts/port_trace.sh`` against release 1.0, before
+the sweep was added: the ports of seven runs are equal cycle for cycle,
+and those of ``tables``, ``idle_commit``, ``reset_clk``, ``reset_apb``
+and ``reset_min``, which commit tables near a tile start, differ.
+
+Known weaknesses of the sweep: the first-beat timing
+that plans the leads is measured once, without a commit; the simulation
+is deterministic, so the fifth-edge branch of the stated latency and a
+request that meets a table write are never exercised; only one pclk phase
+is swept; and the sweep adds about 7 s to the bench.
+
+Layer gaps
+~~~~~~~~~~
+
+A monitor added to a scratch copy of the bench (not committed) measured
+every layer gap of the ``flat`` case at ``LANES`` = 3 on the mended RTL.
+The gap from a layer's last beat to the next layer's first beat was the
+copy cycles of its last region plus 19 after layers 0, 1, 4 and 7, 21
+after 3 and 6, 26 after 2, 5 and 8, and 31 after 9, and one cycle less
+where a tall or square layer's last region took no copy (25, 20 and 30).
+The specification's sections "Layer and tile gaps" and "Throughput" give
+these figures. Other values of ``LANES`` were not measured.
