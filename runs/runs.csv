@@ -52,4 +52,4 @@ split-2,18_release_1_1,3b38496,3,global route,45663,48294,37.9,0,6.0,0,,29118,ga
 eco-inc-1,18_release_1_1,2ce87e7,3,detailed route,45663,,,,,,,29118,ECO keeping the wires of untouched nets on clean-5 routed database; 98 cells changed and 200 nets unrouted; first routing pass at 911074 violations when 30% done; stopped; not taken
 clean-8,18_release_1_1,15e563c,3,detailed route,45663,48294,37.9,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone of the current flow; split-2 figures at global route; first routing pass 23 min 1 s with 26101 violations; stopped in the second pass at the end of the session
 clean-9,19_commit_start,d005c48,3,detailed route,45812,48321,31.9,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone with the mended tile sequencer; 250 leaf nets split once; register-file clock pins estimated at 111.1 ps at SS on the global route with 8 pins over 60; 1109 and 202 hold buffers; 7435 um2; stopped in detailed routing
-clean-10,19_commit_start,6a8187d~1,3,global route,45812,48730,30.4,0,6.0,0,,29118,clean-9's placement; gated leaf nets halved until every group spans at most 25 um (544 buffers); nets with a clkload dummy load left whole and estimated at 61.2 ps with 4 pins over 60; 1263 and 212 hold buffers; 7518 um2; stopped
+clean-10,19_commit_start,9b2b9fb,3,global route,45812,48730,30.4,0,6.0,0,,29118,clean-9's placement; gated leaf nets halved until every group spans at most 25 um (544 buffers); nets with a clkload dummy load left whole and estimated at 61.2 ps with 4 pins over 60; 1263 and 212 hold buffers; 7518 um2; stopped
