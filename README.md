@@ -25,26 +25,32 @@ release with `make signoff THREADS=14` from a clean checkout of 2be525f
 peaked at 29.3 GB. The same command, tried again from a clean checkout of
 commit bb36bc1 as a new user would, gave the same figures and SIGNOFF PASS
 but took 4 h 15 min (peak 29.4 GB), so the run time varies with the
-machine and its load.
+machine and its load. Release 1.0 does not carry the table-commit mend
+of release 1.1: in it, a commit that becomes pending while a tile is being
+opened waits for the next tile, and `coef_tready` falls for two cycles
+inside layer 0 (run record "Commit at a tile start, and release 1.1").
 
-**Release 1.1** recovers area and power at the same clock, function,
-throughput and outline rule, and is not signed off yet. The register file
-and the field buffer were rebuilt with clock gates and one-hot read
-trees, the wide layers are written straight into the draining buffer, and
-the clock-tree stage balances gated and ungated flops, clocks each macro
-ahead of the registers that feed it and repairs hold with margins measured
-against sign-off (run records "Area and power recovery" and "Clock tree,
-hold margins and macro clocks"). Of its whole-flow runs, clean-5
-(`make signoff THREADS=12` in a clean clone of commit 151c4f0, 73 minutes
-to the verdict) passed every sign-off check but the clock-pin slew, 166.8
-ps at TT against 60 behind clock gates that drove their flops without
-tree buffers, and the area goal. That change was taken back, and runs
-clean-3, clean-4, clean-6 and clean-7 were stopped in detailed routing.
-The flow now gives the register file a larger fence and splits its wide
-clock leaf nets, which is judged at global route only (run records
-"Release 1.1, first full run" and "Release 1.1: clock gates without
-trees, and the release run"). Release 1.1's open items stand in
-`signoff/pending`.
+**Release 1.1** recovers area and power at the same clock, throughput
+and outline rule, and mends the table commit at a tile start. It is not
+signed off yet. The register file and the field buffer were rebuilt with
+clock gates and one-hot read trees, the wide layers are written straight
+into the draining buffer, and the clock-tree stage balances gated and
+ungated flops, clocks each macro ahead of the registers that feed it and
+repairs hold with margins measured against sign-off (run records "Area
+and power recovery" and "Clock tree, hold margins and macro clocks").
+Commit d005c48 applies a pending table commit in any cycle before a
+tile's first beat, without holding `coef_tready` low, and the bench's
+`idle_commit` run sweeps a commit request over every cycle of a tile
+start (run record "Commit at a tile start, and release 1.1"). The mend
+was taken into a new layout run, not patched into release 1.0's routed
+database, so there is no ECO script or patch for it. Of the whole-flow
+runs, clean-5 (commit 151c4f0, before the mend) passed every sign-off
+check but the clock-pin slew behind clock gates that drove their flops
+without tree buffers, and the area goal. The flow now gives the register
+file a larger fence and cuts the flops of each wide gated leaf net into
+groups of at most 25 um, each on its own buffer. Run clean-11 of that
+flow with the mended RTL is the release candidate (see Status). Release
+1.1's open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,37 +58,37 @@ Release 1.0 figures come from run clean-2, `make signoff` from an empty
 build folder in a clean clone of commit 2be525f beside the specification's
 locked files, and from run release-3, `signoff run --release` at the same
 commit on the same databases (run record "Release 1.0"). Release 1.1 is
-not signed off. Its figures come from the run named in each cell: clean-5
-(commit 151c4f0, a sign-off run of a clock tree that was taken back),
-split-2 (the current flow, at global route) and clean-7 (the current
-floorplan). Figures at global route are not sign-off figures. Its bench
-figures come from `signoff run --only
-lock,design,bench,coverage,mutants` and `--only lock,design,bench,faults`
-on the same RTL (runs bench-2 and faults-1 of the run record "Release 1.1,
-first full run"). A dash means not measured.
+not signed off. Its bench figures come from run bench-3, `signoff run
+--only lock,design,bench,coverage,mutants,faults` on the mended RTL with
+the commit sweep. Its layout figures come from run clean-11 (`make
+signoff THREADS=12` with the mended RTL, at global route unless the cell
+says otherwise), and the figures that only a sign-off run gives come from
+clean-5 (commit 151c4f0, before the mend, with a clock tree that was taken
+back), as named in each cell. Figures at global route are not sign-off
+figures. A dash means not measured.
 Figures on paths into and out of the tile-buffer macros, the power and the
 IR drop are estimates, because the macro has only a typical Liberty view
 (see Status).
 
 | target | limit | release 1.0 (clean-2) | release 1.1, not signed off |
 |---|---|---|---|
-| bench, bit-exact against the model | all runs pass | 12 of 12 runs (16 of 16 items) pass | 12 of 12 runs pass |
-| tile throughput (`bench_tile_cycles`, workload) | at most 16,339 cycles | 14,223; worst tile seen 14,721 (`flat`) | 14,223 |
+| bench, bit-exact against the model | all runs pass | 12 of 12 runs (16 of 16 items) pass | 12 of 12 runs pass, the commit sweep in `idle_commit` included (bench-3) |
+| tile throughput (`bench_tile_cycles`, workload) | at most 16,339 cycles | 14,223; worst tile seen 14,721 (`flat`) | 14,223 (bench-3) |
 | merge loop in one cycle, routed, SS | 0 ps | +235.1 ps (`merge_loop.tcl`) | - |
 | bypassed merges in every workload tile | non-zero | 42 in each of 6 tiles | - |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the other 2 proved equivalent by `prove-mutants` | 29 of 30, 20 of 20; survivor 5 open |
-| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | 17 of 17 rows (run faults-1) |
-| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | 99.1%, 99.2% |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the other 2 proved equivalent by `prove-mutants` | 29 of 30, 20 of 20; survivor 5 open (bench-3) |
+| planted faults (review fixes and the bypass) | each caught by its bench run | 17 of 17 rows (14 patches) | 18 of 18 rows, the release 1.0 sequencer (row C1) included (bench-3) |
+| line and branch coverage | 90% | 99.1% of lines, 99.2% of branches | 99.3% of lines, 99.4% of branches (bench-3) |
 | rebuilt modules equal to release 1.0 | proved | - | field buffer and register file (through the merge unit) proved, `prove-mutants` |
 | macro accesses in the six workload tiles | the data flow's minimum | 64,032 | 45,600, the minimum (`macro-access`) |
-| setup slack, func | 0 ps | +15.6 ps at SS, routed | +21.8 ps at SS (clean-5); +37.9 ps at global route (split-2) |
-| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | +5.2 ps at FF (clean-5); +6.0 ps at global route (split-2) |
-| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 831 (clean-5); 1,416 to global route (split-2) |
-| cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,663 synthesized; 46,493 routed (clean-5); 48,294 at global route (split-2) |
-| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,107 um2 (clean-5); 7,428 um2 at global route (split-2) |
+| setup slack, func | 0 ps | +15.6 ps at SS, routed | +40.9 ps at SS at global route (clean-11); +21.8 ps at SS routed (clean-5) |
+| hold slack, func and shift | 0 ps | +14.3 ps at FF, routed | +6.0 ps at FF at global route (clean-11); +5.2 ps at FF routed (clean-5) |
+| hold buffers, final database | at most 1,500 | 4,650 (4,438 at the clock tree) | 1,682 to global route (clean-11); 831 (clean-5) |
+| cells without taps and fill | at most 52,000 placed | 61,385 synthesized, 65,194 routed | 45,812 synthesized; 49,194 at global route (clean-11) |
+| standard-cell area | at most 6,900 um2 | 8,572 um2 | 7,600 um2 at global route (clean-11); 7,107 um2 routed (clean-5) |
 | power outside the macros, SS, workload | at most 11.5 mW | 13.6 mW of 48.6 mW, estimate | 10.9 mW of 45.9 mW, estimate (clean-5) |
 | slew, capacitance | Liberty limits | none over | none over (clean-5) |
-| clock-pin slew at TT | at most 60 ps | 44.5 ps | 166.8 ps (clean-5, fails); 57.4 ps at SS in the global-route estimate (split-2) |
+| clock-pin slew at TT | at most 60 ps | 44.5 ps | 38.6 ps at SS in the global-route estimate, 0 pins over 60 (clean-11); 166.8 ps (clean-5, fails) |
 | port registers from the mean clock arrival | within 30 ps | 5.6 ps at SS (`check_clocks.tcl`) | - |
 | SLVT share of cells | at most 35% | 7.4% | 8.3% at placement |
 | starting utilization, square outline | 52% | 51.0%, 177.12 um core in a 181.44 um die | 50.7%, 170.64 um core in a 174.96 um die |
@@ -201,11 +207,18 @@ Changes for release 1.1, each with the line of the table in the run record
   so that routing no longer detours the gates' tree round the packed field
   buffer (1,631 to 1,114 hold buffers to global route, run e1). The
   register file's fence holds its cells at 45% (10.8% of the core), and
-  each gated clock leaf net wider than 25 um is split in two, because the
-  register file's leaf nets were routed round crowded gcells and their
-  clock pins estimated 173 ps at SS (runs clean-6, clean-7 and split-2 in
-  the run record "Release 1.1: clock gates without trees, and the release
-  run").
+  the flops of each gated clock leaf net wider than 25 um are cut into
+  groups of at most 25 um, each on its own buffer, because the register
+  file's leaf nets were routed round crowded gcells and their clock pins
+  estimated up to 173 ps at SS (runs clean-6, clean-7 and split-2 in the
+  run record "Release 1.1: clock gates without trees, and the release
+  run", and clean-9 to clean-11 in "Commit at a tile start, and release
+  1.1").
+* Table commit: a pending commit is applied in any cycle before a tile's
+  first beat, without a state of its own and without holding `coef_tready`
+  low (commit d005c48). The bench's `idle_commit` run sweeps a commit
+  request over every cycle of a tile start, and the planted fault
+  `commit_start_late` restores the old sequencer.
 * The hand-off LEF's keep-out opening is read back by OpenROAD's LEF
   reader (`check-lef-keepout`), and the macro path slacks of the
   integration notes come from a script (`macro-paths`).
@@ -218,18 +231,19 @@ the macros are therefore estimates (specification, section "Tile
 buffers", and the integration notes).
 
 Open, and listed in `signoff/pending`: release 1.1 is not signed off.
-Run clean-5 failed only the clock-pin slew behind the clock gates and the
-area goal, with a clock tree that was then taken back. The current flow
-has been judged at global route only (run split-2): its clock pins
-estimate under 60 ps at SS, it has 1,416 hold buffers to global route
-against 1,500 for the final database, and its power outside the macros is
-not measured (10.9 mW in clean-5, whose gates had no tree buffers). Cell
-area is over its goal in every run (7,107 um2 in clean-5, 7,428 um2 at
-global route in split-2, against 6,900) after three attempts, because
-the 8,717 scan flops and the clock, hold and repair buffers stay. Detailed
-routing of the flows with trees under the register file's gates takes
-20 to 23 minutes for its first pass, so a whole run with the ECO's
-second routing is expected to take well over three hours. Mutant
-survivor 5 of the register file cannot be reached by any bench and is not
-yet proved equivalent. The integration notes still give release 1.0's
-figures, and the hand-off views of release 1.1 have not been built.
+Run clean-11 (`make signoff THREADS=12` with the mended RTL) passed global
+route with every clock pin under 60 ps in the estimate, +40.9 ps of setup
+at SS and +6.0 ps of hold at FF. Its detailed routing took 37 minutes for
+the first pass and left 24,222 violations for the later passes, and the
+ECO stage then routes the whole block again, so the run did not reach
+sign-off in the session that started it (run record "Commit at a tile
+start, and release 1.1"). Hold buffers (1,682 to global route) are over
+the release target of 1,500. Cell area is over its goal in every run
+(7,107 um2 routed in clean-5, 7,600 um2 at global route in clean-11,
+against 6,900) after three attempts, because the 8,717 scan flops and the
+clock, hold and repair buffers stay, so `signoff run` can give SIGNOFF
+OPEN at best. The power outside the macros of the current flow is not
+measured (10.9 mW in clean-5). Mutant survivor 5 of the register file
+cannot be reached by any bench and is not yet proved equivalent. The
+integration notes still give release 1.0's figures, and the hand-off views
+of release 1.1 have not been built.
