@@ -112,3 +112,56 @@ after 3 and 6, 26 after 2, 5 and 8, and 31 after 9, and one cycle less
 where a tall or square layer's last region took no copy (25, 20 and 30).
 The specification's sections "Layer and tile gaps" and "Throughput" give
 these figures. Other values of ``LANES`` were not measured.
+
+Layout runs with the mend
+-------------------------
+
+Run clean-9 (``make signoff THREADS=12`` in a clean clone of commit
+d005c48, the mend alone on top of the flow of run split-2) placed the
+mended RTL with 45,812 synthesized cells. At global route the stage's
+report read::
+
+  groute: scan_en=0 slow setup 31.9 ps hold 14.1 ps
+  scan_en=0 fast setup 219.9 ps hold 6.0 ps
+  clock-pin slew 111.1 ps at u_merge.u_regfile/cost[1132]$_SDFF_PN0_/CLK, 8 pins over 60 ps
+
+The one split in two of the flow left halves of 51 to 71 um of
+half-perimeter in the register file. The worst, 12 flops of entry 56 on
+one leaf buffer, was guided over 68 gcells of M2 round a crowded corner.
+Split-2 had read 57.4 ps on the same flow with the RTL before the mend, so
+the margin there rested on where the placer happened to put the flops.
+Clean-9 was stopped in detailed routing.
+
+The clock-tree stage now halves the flops of a wide gated leaf net along
+the longer side until each group spans at most 25 um or holds fewer than
+four, with a buffer of the leaf buffer's size in each group's middle. Run
+clean-10 (commit 9b2b9fb, clean-9's placement, since the placement's
+inputs were unchanged) added 544 buffers and still read 61.2 ps with 4
+pins over 60: the nets that carried one of the tree builder's dummy loads
+(``clkload``, an INVx3) had been skipped as not flops only, and kept 11
+flops over 63 to 75 um. The dummy loads now stay on the leaf buffer's net
+and their nets are split too. Clean-10 was stopped at global route.
+
+Run clean-11 (commit 6a8187d, the same placement):
+
+==============================  ==========  ==========  ==========
+global route                    clean-9     clean-10    clean-11
+==============================  ==========  ==========  ==========
+leaf nets split                 250         250         382
+split buffers                   250         544         794
+worst clock-pin slew, SS est.   111.1 ps    61.2 ps     38.6 ps
+clock pins over 60 ps           8           4           0
+setup, SS                       +31.9 ps    +30.4 ps    +40.9 ps
+hold, FF                        +6.0 ps     +6.0 ps     +6.0 ps
+hold buffers, tree and groute   1,109, 202  1,263, 212  1,395, 287
+cells                           48,321      48,730      49,194
+cell area                       7,435 um2   7,518 um2   7,600 um2
+register-file fence density     46.4%       --          49.5%
+==============================  ==========  ==========  ==========
+
+The split buffers cost about 208 um2 and brought the hold buffers above
+the release target of 1,500 before the ECO. The layout picture at global
+route is ``runs/images/clean11_groute.png``.
+
+.. image:: images/clean11_groute.png
+   :width: 400
