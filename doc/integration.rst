@@ -163,6 +163,22 @@ with ``PSLVERR`` during a clk reset.
 
 Hold ``scan_en`` low in functional mode.
 
+Table commits in release 1.0
+----------------------------
+
+Release 1.0 applies a pending table commit only while the block is
+between tiles, before the next tile's field bank is full. A ``CTRL.COMMIT``
+request that becomes pending after the block has left that point, and
+before the tile's first beat, waits for the next tile: the tile is priced
+with the old tables, ``CTRL.COMMIT`` still reads 1 inside it, and
+``coef_tready`` falls for two cycles after the first two beats of layer 0
+while ``coef_tvalid`` is high. Each tile is still priced with one table
+set. Release 1.1 applies such a request before the tile's first beat
+(interface, section "Coefficient stream", and specification, section
+"Tables and commit"). With release 1.0, write ``CTRL.COMMIT`` before the
+next tile's 64th field step is sent, and hold that step back until
+``CTRL.COMMIT`` reads 0, so that the commit lands at the tile start.
+
 Port budgets
 ------------
 
