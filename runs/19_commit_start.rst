@@ -165,3 +165,47 @@ route is ``runs/images/clean11_groute.png``.
 
 .. image:: images/clean11_groute.png
    :width: 400
+
+Detailed routing of clean-11
+----------------------------
+
+Clean-11 reached detailed routing at 02:01 with 12 threads. Its passes,
+from the router's own lines:
+
+===========  ========  ==========
+pass         time      violations
+===========  ========  ==========
+0            37 min    24,222
+1            63 min    8,543
+2            58 min    7,750
+===========  ========  ==========
+
+The second pass (2) removed only a tenth of them. After it the
+violations were, by layer, mostly end-of-line keep-out on M2 (1,458), M4
+(757) and M3 (622) and metal spacing on M3 (1,302)::
+
+  [INFO DRT-0199]   Number of violations = 7750.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5 ...
+  Metal Spacing       15    198      0   1302      0    449      0    134 ...
+  Short                0    398     24    391      6    212      2     43 ...
+  eolKeepOut           0   1458      0    622      0    757      0    141 ...
+
+The map of the global-route guides (``scripts/guide_map.py`` on the
+stage's ``route.guide``) puts the crowding in the register-file fence and
+in the field buffer east of it: M2 and M3 reach 0.92 and 0.94 of their
+tracks in the fence's tiles, against a mean of 0.29 and 0.26. With the
+global-route capacity in the fence cut further (an adjustment of 0.6 on
+M2 and 0.5 on M3 over the fence, on a copy of clean-11's global-route
+database), the global router was still clearing overflow after 24 extra
+iterations and was stopped, so the fence's tracks are needed where they
+are and that was not taken. Clean-5, whose clock gates drove their flops
+without tree buffers, finished its first pass in 6 minutes; every run
+since, with the tree builder's buffers under the gates, took 20 to 37
+minutes for it. Which part of those trees slows the router (the 794 split
+and 677 root and leaf buffers, the 197 dummy loads, or the 460 clock nets
+that carry the tree builder's non-default rule) was not found.
+
+The stage's first pass alone took as long as clean-5's whole run to its
+verdict, and the ECO stage routes the whole block again after it, so
+clean-11 could not reach sign-off in the working session that started it.
+It was left running when this record was written.
