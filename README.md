@@ -233,11 +233,12 @@ buffers", and the integration notes).
 Open, and listed in `signoff/pending`: release 1.1 is not signed off.
 Run clean-11 (`make signoff THREADS=12` with the mended RTL) passed global
 route with every clock pin under 60 ps in the estimate, +40.9 ps of setup
-at SS and +6.0 ps of hold at FF. Its detailed routing took 37 minutes for
-the first pass and left 24,222 violations for the later passes, and the
-ECO stage then routes the whole block again, so the run did not reach
-sign-off in the session that started it (run record "Commit at a tile
-start, and release 1.1"). Hold buffers (1,682 to global route) are over
+at SS and +6.0 ps of hold at FF. Its detailed routing converged slowly
+(24,222, 8,543 and 7,750 violations after passes of 37, 63 and 58
+minutes, crowded in the register-file fence), and the ECO stage routes
+the whole block again after it, so the run did not reach sign-off in the
+session that started it (run record "Commit at a tile start, and release
+1.1"). Hold buffers (1,682 to global route) are over
 the release target of 1,500. Cell area is over its goal in every run
 (7,107 um2 routed in clean-5, 7,600 um2 at global route in clean-11,
 against 6,900) after three attempts, because the 8,717 scan flops and the
