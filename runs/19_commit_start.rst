@@ -178,9 +178,11 @@ pass         time      violations
 0            37 min    24,222
 1            63 min    8,543
 2            58 min    7,750
+3            54 min    1,274
 ===========  ========  ==========
 
-The second pass (2) removed only a tenth of them. After it the
+Pass 2 removed only a tenth of them, and pass 3 most of the rest. After
+pass 2 the
 violations were, by layer, mostly end-of-line keep-out on M2 (1,458), M4
 (757) and M3 (622) and metal spacing on M3 (1,302)::
 
@@ -205,7 +207,9 @@ minutes for it. Which part of those trees slows the router (the 794 split
 and 677 root and leaf buffers, the 197 dummy loads, or the 460 clock nets
 that carry the tree builder's non-default rule) was not found.
 
-The stage's first pass alone took as long as clean-5's whole run to its
-verdict, and the ECO stage routes the whole block again after it, so
-clean-11 could not reach sign-off in the working session that started it.
-It was left running when this record was written.
+The stage's first pass alone took half as long as clean-5's whole run to
+its verdict, four passes took three and a half hours, and the ECO stage
+routes the whole block again after it, so clean-11 could not reach
+sign-off in the working session that started it. It was left running in
+its fifth pass (887 violations when 70% done) when this record was
+written.

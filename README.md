@@ -234,8 +234,8 @@ Open, and listed in `signoff/pending`: release 1.1 is not signed off.
 Run clean-11 (`make signoff THREADS=12` with the mended RTL) passed global
 route with every clock pin under 60 ps in the estimate, +40.9 ps of setup
 at SS and +6.0 ps of hold at FF. Its detailed routing converged slowly
-(24,222, 8,543 and 7,750 violations after passes of 37, 63 and 58
-minutes, crowded in the register-file fence), and the ECO stage routes
+(24,222, 8,543, 7,750 and 1,274 violations after passes of 37, 63, 58
+and 54 minutes, crowded in the register-file fence), and the ECO stage routes
 the whole block again after it, so the run did not reach sign-off in the
 session that started it (run record "Commit at a tile start, and release
 1.1"). Hold buffers (1,682 to global route) are over
