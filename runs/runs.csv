@@ -53,4 +53,4 @@ eco-inc-1,18_release_1_1,2ce87e7,3,detailed route,45663,,,,,,,29118,ECO keeping 
 clean-8,18_release_1_1,15e563c,3,detailed route,45663,48294,37.9,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone of the current flow; split-2 figures at global route; first routing pass 23 min 1 s with 26101 violations; stopped in the second pass at the end of the session
 clean-9,19_commit_start,d005c48,3,detailed route,45812,48321,31.9,0,6.0,0,,29118,make signoff THREADS=12 from a clean clone with the mended tile sequencer; 250 leaf nets split once; register-file clock pins estimated at 111.1 ps at SS on the global route with 8 pins over 60; 1109 and 202 hold buffers; 7435 um2; stopped in detailed routing
 clean-10,19_commit_start,9b2b9fb,3,global route,45812,48730,30.4,0,6.0,0,,29118,clean-9's placement; gated leaf nets halved until every group spans at most 25 um (544 buffers); nets with a clkload dummy load left whole and estimated at 61.2 ps with 4 pins over 60; 1263 and 212 hold buffers; 7518 um2; stopped
-clean-11,19_commit_start,6a8187d,3,detailed route,45812,49194,40.9,0,6.0,0,,29118,clean-9's placement; gated leaf nets halved until every group spans at most 25 um with clkload nets split too (382 nets; 794 buffers); every clock pin under 60 ps in the global-route estimate (38.6 ps at SS); 1395 and 287 hold buffers; 7600 um2; first routing pass 37 min 23 s with 24222 violations
+clean-11,19_commit_start,6a8187d,3,detailed route,45812,49194,40.9,0,6.0,0,,29118,clean-9's placement; gated leaf nets halved until every group spans at most 25 um with clkload nets split too (382 nets; 794 buffers); every clock pin under 60 ps in the global-route estimate (38.6 ps at SS); 1395 and 287 hold buffers; 7600 um2; routing passes of 37, 63, 58 and 54 min with 24222, 8543, 7750 and 1274 violations; left running in detailed routing at the end of the session
